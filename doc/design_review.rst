@@ -1,0 +1,151 @@
+Cuyo-ROU design review
+======================
+
+This table is brought up to date with every change of architecture, and each
+such change gets the same review. The plan was read, apart from its writing,
+against the requirements, once for normal operation, once for limits,
+errors and mode changes, and once for the budgets, and only faults that could
+be shown with a concrete case were kept. Findings R1 to R9 come from that
+review, and C1 to C3 from a second reading of the plan. Every fix is carried
+in Cuyo-ROU plan and Cuyo-ROU interface.
+
+A serious finding breaks the function or a target. A minor one puts a bound,
+a check or the layout at risk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - R1
+     - A retire of ticket 7 at index I reaches its bank's retire register at
+       the edge at which a stamp's quad at I enters the quad register. The
+       retire's table write lands on the edge of the quad's table read,
+       which returns the old count 7. The quad compared only broadcasts after
+       its read, so it missed the broadcast of 8, waited for 8 and was never
+       woken.
+     - serious
+     - A quad compares every broadcast whose table write lands on or after
+       its own read edge, starting in the quad register (Cuyo-ROU plan,
+       Ordering rules).
+     - bank pipeline Murphi model, and the testbench run that sweeps a retire
+       over every cycle of a stamp's bank pipeline at one index
+   * - R2
+     - Every stamp used the release port, which takes one slot per cycle. At
+       one stamp per cycle the port had no idle cycle, so two wakes in one
+       cycle left a backlog that never drained and retire to release grew
+       past 11 cycles.
+     - serious
+     - A stamp whose quads are all ready at the join is released by its
+       ticket and never uses the release port.
+     - testbench sustained-workload run (both throughputs and the worst
+       retire-to-release latency), and the run in which four wakes complete
+       four slots in one cycle
+   * - R3
+     - A bank core of 62 by 108 um at 50% left 2,224 um2 for about 20,000
+       cells once the macros were placed. The waiter array alone needs 2,784
+       scan flops (about 1,015 um2).
+     - serious
+     - The bank core is sized from its flop count, and the L is redrawn at
+       276 by 240 um (Cuyo-ROU plan, Outlines).
+     - first synthesis and placement of ``epoch_bank``, with utilization
+       measured by the floorplan check in CI and the sign-off placement check
+   * - R4
+     - Both clocks of every macro ran ungated. At 1.345 pJ per clock
+       transition each macro drew about 5.2 mW in Liberty, and with the
+       1.2 mW that sign-off adds the 24 macros came to about 154 mW against
+       a plan of 28.8 mW, so the grid was sized five times too small.
+     - serious
+     - Each macro port's clock is gated by its enable through
+       ``rou_clock_gate``, and the grid is sized for the Liberty power plus
+       1.2 mW at the workload's activity (Cuyo-ROU plan, Power).
+     - sign-off power and IR checks at each level, with the macro power in
+       the run record
+   * - R5
+     - A relay register was allowed on the record and wake paths, and the
+       ECO kept the same spare cycle. Both together put the release at edge
+       12, past the bound of 11.
+     - minor
+     - The cross-corner paths (about 270 um at most) close in one cycle with
+       buffers, so there is no relay, and the spare cycle is kept for the
+       ECO (Cuyo-ROU plan, Port budgets).
+     - sign-off setup at SS on the partition-to-partition paths, the flat
+       timing script, and the testbench's latency checks
+   * - R6
+     - The wrap hold can't be reached at its limit of 255. The waiter credits
+       keep at most ``WAITERS`` plus one (at most 129) outstanding at one
+       index, so no test through the ports drove the hold, the replay or the
+       skewed join.
+     - minor
+     - The limit is the register field ``HOLD_LIMIT`` (255 at reset), the
+       specification says that the hold is unreachable at 255, and the
+       testbench lowers the limit.
+     - testbench run with a lowered hold limit and hot-spot traffic, and the
+       bank pipeline Murphi model with a limit below ``WAITERS`` plus one
+   * - R7
+     - A shader export that is not reset with ``rst_n`` keeps sending
+       retires into the reset block and then receives 8 fresh credits, so it
+       can hold up to 16 credits for an 8-entry queue.
+     - minor
+     - ``rst_n`` also resets the sender's credit count, no retire is sent
+       while it is low, and the credits come back at a fixed time after it
+       rises (Cuyo-ROU interface, Retire and credits).
+     - testbench reset runs that check the sender's credits and the retire
+       queue after each reset, alone and in mid-traffic
+   * - R8
+     - The macros stood R0 in a bank's west column and MY in its east
+       column, which turned every pin toward the bank's edge.
+     - minor
+     - MY against the west edge and R0 against the east edge, so the pins
+       face the logic (Cuyo-ROU plan, Macros).
+     - macro orientation in the floorplan check in CI
+   * - R9
+     - A quad made ready by a broadcast in its insert cycle went through the
+       join and the tracker and was released at edge 11, exactly at the
+       bound, so any added stage would break it.
+     - minor
+     - Such a quad reports ready in its result and its ticket, so its stamp
+       is released by its ticket at edge 8.
+     - testbench run in which a stamp and the retire that frees it arrive
+       together, with the latency checked
+   * - C1
+     - Nothing cleared the issue and retire tables, so a core reset in
+       mid-traffic, or random contents at power-up, left indices whose quads
+       wait for a count that never comes.
+     - serious
+     - Each bank clears its tables after every core reset, and
+       ``raster_ready`` stays low until every bank is ready (Cuyo-ROU
+       interface, Table clear).
+     - testbench core-reset runs, from a random start state and in
+       mid-traffic
+   * - C2
+     - A retire left over from before a core reset is accepted for a new
+       stamp that was given the same slot after the reset, which breaks
+       primitive order.
+     - serious
+     - A core reset cancels every slot held by shader export, which never
+       retires a slot that it received before the reset (Cuyo-ROU interface,
+       Core reset in mid-traffic). The block can't tell an old retire from a
+       new one, so the rule is part of the interface.
+     - testbench reset runs, whose shader-export model drops its slots at
+       each core reset
+   * - C3
+     - One retire can complete a slot in each of the four banks in one
+       cycle. The release port takes one slot per cycle, so a release can
+       wait behind up to three others and exceed 11 cycles.
+     - minor
+     - No design change, because one release per cycle matches the stamp
+       rate. The bound is stated for a release with none ahead of it, and
+       each release ahead adds one cycle (Cuyo-ROU interface, Release).
+     - testbench run in which four wakes complete four slots in one cycle,
+       whose latency check allows one cycle per release ahead
+
+The review also worked the waiters filling with stamps in flight, all 512
+slots in use, retires of free, unticketed and unreleased slots, a hash key
+write with live slots, the register crossing under either reset in each
+cycle of its handshake, and the change from scan shift to functional mode.
+It found no fault there beyond what the specification had to settle.
