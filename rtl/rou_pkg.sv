@@ -3,7 +3,7 @@
 package rou_pkg;
 
   // waiter entries per bank
-  localparam int WAITERS = 96;
+  localparam int WAITERS = 128;
 
   // queue depths seen across partition boundaries
   localparam int BANK_QUEUE = 8;
