@@ -431,7 +431,7 @@ below the limit. While a bank holds a quad the other banks go on until their
 input queues fill, and tickets still come out in stamp order.
 
 Waiter credits keep at most ``WAITERS`` + 1 quads outstanding at one index
-(``WAITERS`` is 96), so at the reset limit of 255 the hold is never reached.
+(``WAITERS`` is 128), so at the reset limit of 255 the hold is never reached.
 Software can lower the limit, and the hold then works as stated.
 
 Partition ports
