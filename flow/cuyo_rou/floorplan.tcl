@@ -1,0 +1,112 @@
+# Top floorplan
+
+source $::env(FLOW_DIR)/common/load.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set level_dir $::env(FLOW_DIR)/$::env(DESIGN_NAME)
+
+proc to_um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Round to the placement grid, counted from the die origin
+proc grid_up {value step} {
+  return [expr {$step * ceil($value / $step - 1e-6)}]
+}
+
+proc grid_down {value step} {
+  return [expr {$step * floor($value / $step + 1e-6)}]
+}
+
+# Read the partition outlines from their LEF
+foreach {name master_name} {bank epoch_bank tracker slot_tracker} {
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "floorplan: no LEF view of $master_name"
+  }
+  set ${name}_width [to_um [$master getWidth]]
+  set ${name}_height [to_um [$master getHeight]]
+  puts [format "floorplan: %s outline %.3f x %.3f um" $master_name [set ${name}_width] [set ${name}_height]]
+}
+
+# Lay out the L in core coordinates
+# The banks and the centre channel set the width of the south arm, the banks
+# and the horizontal channel the height of the notch's south edge, and the
+# tracker the height of the north arm. The west strip and the hub flank the
+# tracker, and the notch takes the rest of the north-east. Each partition gets
+# one M5 pitch of room beyond its outline, because the macro placer may shift
+# it by up to that much to bring its pins onto the top's tracks. Channels are
+# rounded down, so that they stay within their widths after such a shift.
+set site_width 0.054
+set row_height 0.270
+set track_room 0.048
+set margin $::env(DIE_MARGIN)
+set core_west $margin
+set core_south $margin
+set bank_slot [expr {$bank_width + $track_room}]
+set centre_west [grid_up [expr {$core_west + 2 * $bank_slot}] $site_width]
+set centre_east [expr {$centre_west + [grid_down $::env(CENTRE_CHANNEL) $site_width]}]
+set core_east [grid_up [expr {$centre_east + 2 * $bank_slot}] $site_width]
+set channel_south [grid_up [expr {$core_south + $bank_height}] $row_height]
+set arm_south [expr {$channel_south + [grid_down $::env(HORIZONTAL_CHANNEL) $row_height]}]
+set core_north [grid_up [expr {$arm_south + $tracker_height + $track_room}] $row_height]
+set tracker_west [grid_up [expr {$core_west + $::env(WEST_STRIP)}] $site_width]
+set hub_west [expr {$tracker_west + $tracker_width + $track_room}]
+set notch_west [grid_up [expr {$hub_west + $::env(HUB_WIDTH)}] $site_width]
+
+# Make the die an L with the notch at the north-east
+set die_east [expr {$core_east + $margin}]
+set die_north [expr {$core_north + $margin}]
+set notch_x [expr {$notch_west + $margin}]
+set notch_y [expr {$arm_south + $margin}]
+set die_polygon [list 0 0 $die_east 0 $die_east $notch_y $notch_x $notch_y $notch_x $die_north 0 $die_north]
+set core_polygon [list $core_west $core_south $core_east $core_south $core_east $arm_south \
+  $notch_west $arm_south $notch_west $core_north $core_west $core_north]
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $die_polygon -core_area $core_polygon
+source $::env(MAKE_TRACKS)
+set_layers
+
+# Report the outline
+set box_area [expr {$die_east * $die_north}]
+set notch_area [expr {($die_east - $notch_x) * ($die_north - $notch_y)}]
+set core_area [expr {($core_east - $core_west) * ($arm_south - $core_south) \
+  + ($notch_west - $core_west) * ($core_north - $arm_south)}]
+set partition_area [expr {4 * $bank_width * $bank_height + $tracker_width * $tracker_height}]
+puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um (%.1f%% of the box), L %.1f um2" \
+  $die_east $die_north [expr {$die_east - $notch_x}] [expr {$die_north - $notch_y}] \
+  [expr {100 * $notch_area / $box_area}] [expr {$box_area - $notch_area}]]
+puts [format "floorplan: core %.1f um2, partitions %.1f um2, left to the top %.1f um2" \
+  $core_area $partition_area [expr {$core_area - $partition_area}]]
+
+# Place the partitions
+source $level_dir/partitions.tcl
+
+# Swap flops for scan flops
+source $::env(FLOW_DIR)/common/scan_swap.tcl
+
+# Insert taps
+# Rows are cut PARTITION_HALO around each partition, which keeps cells clear
+# of the partitions' pin edges.
+tapcell -distance $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(PARTITION_HALO) -halo_width_y $::env(PARTITION_HALO)
+
+# Place the spare cells
+source $level_dir/spares.tcl
+
+# Build the power grid
+source $level_dir/pdn.tcl
+pdngen
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# Place the pins
+source $level_dir/pins.tcl
+
+# Write
+set results $::env(RESULTS_DIR)
+write_db $results/2_floorplan.odb
+write_def $results/2_floorplan.def
+report_stage 2_floorplan
+puts "floorplan of $::env(DESIGN_NAME) written to $results/2_floorplan.odb"

@@ -1,0 +1,75 @@
+# Top pins
+
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# Place pins along one inner edge of the notch, every second track from the corner
+# The router treats the notch as an obstruction, so a pin that touches an
+# inner edge shorts to it. Each pin ends NOTCH_PIN_SETBACK short of the edge.
+proc notch_pins {names layer_name edge corner_gap} {
+  global block notch_x notch_y
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set width [expr {[$layer getWidth] / double($dbu)}]
+  set length 0.100
+  set setback $::env(NOTCH_PIN_SETBACK)
+  set grid [$block findTrackGrid $layer]
+  if {$edge eq "west"} {
+    set tracks [$grid getGridY]
+    set start [expr {round(($notch_y + $corner_gap) * $dbu)}]
+    set across [expr {$notch_x - $setback - $length / 2}]
+  } else {
+    set tracks [$grid getGridX]
+    set start [expr {round(($notch_x + $corner_gap) * $dbu)}]
+    set across [expr {$notch_y - $setback - $length / 2}]
+  }
+  set free {}
+  foreach track $tracks {
+    if {$track >= $start} {
+      lappend free $track
+    }
+  }
+  set tracks [lsort -integer $free]
+  set slot 0
+  foreach name $names {
+    if {$name eq ""} {
+      incr slot 2
+      continue
+    }
+    set along [expr {[lindex $tracks $slot] / double($dbu)}]
+    if {$edge eq "west"} {
+      place_pin -pin_name $name -layer $layer_name -location [list $across $along] -pin_size [list $length $width]
+    } else {
+      place_pin -pin_name $name -layer $layer_name -location [list $along $across] -pin_size [list $width $length]
+    }
+    incr slot 2
+  }
+}
+
+# Notch west edge: clock and reset at the corner, then the stamp ingress
+# An empty name leaves a free slot, to keep the clock apart from its neighbours.
+notch_pins [concat clk {} rst_n raster_valid raster_ready [bus raster_quad_mask 4] \
+  [bus raster_stamp_x 12] [bus raster_stamp_y 12]] M4 west 1.0
+
+# Notch south edge: tickets, from the corner east
+notch_pins [concat ticket_valid [bus ticket_ready 4] [bus ticket_slot 9]] M5 south 1.0
+
+# West edge: retire and release, at the foot of the north arm beside the retire queue
+set arm_foot [expr {$notch_y + 1.0}]
+set_io_pin_constraint -region left:$arm_foot-[expr {$arm_foot + 8.0}] -group -order -pin_names [concat \
+  release_valid [bus release_slot 9] retire_credit retire_valid [bus retire_slot 9]]
+
+# South edge: register bus and scan, across the centre channel
+set_io_pin_constraint -region bottom:$centre_west-$centre_east -pin_names [concat \
+  s_axi_aclk s_axi_aresetn \
+  s_axi_awvalid s_axi_awready [bus s_axi_awaddr 12] s_axi_wvalid s_axi_wready [bus s_axi_wdata 32] \
+  [bus s_axi_wstrb 4] s_axi_bvalid s_axi_bready [bus s_axi_bresp 2] s_axi_arvalid s_axi_arready \
+  [bus s_axi_araddr 12] s_axi_rvalid s_axi_rready [bus s_axi_rdata 32] [bus s_axi_rresp 2] \
+  scan_en test_mode [bus scan_in 16] [bus scan_out 16]]
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
