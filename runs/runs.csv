@@ -1,0 +1,17 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+place-tracker-ties,slot_tracker,place,19.3,0.0,,,,6245,,uncommitted
+place-tracker-ties-fixed,slot_tracker,place,27.5,0.0,,,,6243,,uncommitted
+place-tracker-split,slot_tracker,place,33.9,0.0,,3,,6247,28961,uncommitted
+grid-bank-rails,epoch_bank,place,48.3,0.0,,0,,3403,14639,uncommitted
+cts-tracker-scan-enable,slot_tracker,cts,11.9,0.0,10.1,,,,,uncommitted
+place-bank-waiters128,epoch_bank,cts,70.8,0.0,10.5,0,,4040,18788,uncommitted
+place-tracker-final,slot_tracker,cts,9.1,0.0,10.1,0,,6186,28381,uncommitted
+top-lshape-1,cuyo_rou,route (L-shape probe),n/a,n/a,n/a,0,4,n/a,3,uncommitted
+top-synth-1,cuyo_rou,synth (failed),n/a,n/a,n/a,n/a,n/a,n/a,n/a,uncommitted
+top-floorplan-1,cuyo_rou,floorplan (failed),n/a,n/a,n/a,n/a,n/a,n/a,n/a,uncommitted
+top-place-1,cuyo_rou,place (failed),n/a,n/a,n/a,n/a,n/a,n/a,n/a,uncommitted
+top-check-1,cuyo_rou,place,134.7,0.0,n/a,0,n/a,n/a,n/a,uncommitted
+top-place-2,cuyo_rou,place,-204.0,-937.4,n/a,n/a,n/a,n/a,n/a,uncommitted
+top-place-3,cuyo_rou,place,101.1,0.0,20.1,0,n/a,788.6,5291,uncommitted
+top-place-4,cuyo_rou,place,76.7,0.0,20.7,0,n/a,787.6,5257,uncommitted
+grid-bank-m2-rails,epoch_bank,cts,33.8,0.0,10.1,0,,,,uncommitted
