@@ -1,0 +1,90 @@
+{
+  "top": "slot_tracker",
+  "files": [
+    "rtl/rou_pkg.sv",
+    "rtl/rou_clock_gate.sv",
+    "rtl/rou_sram_128x64.sv",
+    "rtl/tracker_first_set.sv",
+    "rtl/tracker_free_pick.sv",
+    "rtl/tracker_release_pick.sv",
+    "rtl/tracker_slot_decoder.sv",
+    "rtl/tracker_slot_predecode.sv",
+    "rtl/tracker_slot_state.sv",
+    "rtl/tracker_slot_store.sv",
+    "rtl/slot_tracker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.142857,
+      "target_ns": 1.142857
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cuyo_rou_tb",
+    "files": [
+      "rtl/rou_sync.sv",
+      "rtl/rou_reset_sync.sv",
+      "rtl/bank_input_queue.sv",
+      "rtl/bank_tables.sv",
+      "rtl/bank_waiters.sv",
+      "rtl/epoch_bank.sv",
+      "rtl/top_fifo.sv",
+      "rtl/top_hash.sv",
+      "rtl/top_hub.sv",
+      "rtl/top_join.sv",
+      "rtl/top_retire_queue.sv",
+      "rtl/top_reg_bus.sv",
+      "rtl/top_reg_core.sv",
+      "rtl/top_reset.sv",
+      "rtl/cuyo_rou.sv",
+      "tb/cuyo_rou_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_slot_tracker",
+    "plusargs": [
+      "+test=workload",
+      "+test=order",
+      "+test=capacity",
+      "+test=hold",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=bus_reset",
+      "+test=random_start"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/rou_model.py",
+  "macros": [
+    {
+      "name": "fakeregfile_128x64",
+      "model": [
+        "models/fakeregfile_128x64.sv"
+      ]
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slot_tracker/config.mk",
+    "sdc": [
+      "constraints/slot_tracker.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "utilisation_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

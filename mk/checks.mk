@@ -1,0 +1,40 @@
+# Project checks beside sign-off
+
+SIGNOFF_OUT ?= build/signoff
+FLOORPLAN_LEVELS := epoch_bank slot_tracker cuyo_rou
+FINAL_DEF = build/$(1)/results/6_final.def
+KIT_LEF_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
+KIT_LEFS := $(addprefix $(KIT_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
+PARTITION_COPIES := u_bank0=epoch_bank u_bank1=epoch_bank u_bank2=epoch_bank u_bank3=epoch_bank u_slot_tracker=slot_tracker
+
+.PHONY: check-floorplan check-targets check-flat-clock check-selftests
+
+# Floorplan and scan targets of every level's final layout
+check-floorplan:
+	@status=0; for level in $(FLOORPLAN_LEVELS); do \
+	  python3 scripts/check_floorplan.py --level $$level --def $(call FINAL_DEF,$$level) \
+	    --settings flow/common/platform.mk flow/$$level/config.mk || status=1; \
+	done; exit $$status
+
+# SLVT share, the L and its channels, and the IR split from sign-off's reports
+check-targets:
+	python3 scripts/check_targets.py slvt $(foreach level,$(FLOORPLAN_LEVELS),$(call FINAL_DEF,$(level)))
+	python3 scripts/check_targets.py top $(call FINAL_DEF,cuyo_rou) --lef $(KIT_LEFS) \
+	  build/epoch_bank/results/epoch_bank.lef build/slot_tracker/results/slot_tracker.lef
+	python3 scripts/check_targets.py ir $(SIGNOFF_OUT)/cuyo_rou/report.json \
+	  $(SIGNOFF_OUT)/epoch_bank/report.json $(SIGNOFF_OUT)/slot_tracker/report.json
+
+# Insertion delay at SS over the whole hierarchy, from sign-off's netlists and parasitics
+check-flat-clock:
+	python3 scripts/check_flat_clock.py \
+	  --netlist $(SIGNOFF_OUT)/epoch_bank/layout/final.v $(SIGNOFF_OUT)/slot_tracker/layout/final.v \
+	    $(SIGNOFF_OUT)/cuyo_rou/layout/final.v \
+	  --spef cuyo_rou=$(SIGNOFF_OUT)/cuyo_rou/parasitics/SS.spef \
+	    $(foreach copy,$(PARTITION_COPIES),$(word 1,$(subst =, ,$(copy)))=$(SIGNOFF_OUT)/$(word 2,$(subst =, ,$(copy)))/parasitics/SS.spef)
+
+# Each own check fails on its broken case
+check-selftests:
+	python3 scripts/check_floorplan.py --selftest
+	python3 scripts/check_targets.py selftest
+	python3 scripts/check_flat_clock.py --selftest

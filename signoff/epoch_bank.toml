@@ -1,0 +1,43 @@
+# Epoch bank sign-off
+
+include = "signoff/epoch_bank.limits.toml"
+design = "designs/epoch_bank.json"
+
+[files]
+synth = "build/epoch_bank/results/1_synth.v"
+def = "build/epoch_bank/results/6_final.def"
+gds = "build/epoch_bank/results/6_final.gds"
+
+# Modes
+# One SDC serves both modes and reads SIGNOFF_MODE for the period and the case
+# analysis on scan_en and test_mode.
+[[mode]]
+name = "func"
+sdc = ["constraints/epoch_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/epoch_bank.sdc"]
+
+# Port budgets
+# Every port between partitions is registered on both sides of its channel
+# wire. The other partition takes 30% of the period and the wire 40%, so the
+# outside of each port is held to 70%, in every mode.
+[[timing.port]]
+name = "*"
+input_pct = [0, 70]
+output_pct = [0, 70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Register file
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched after the first placement, so scan_in drives SI pins and scan_out, tied low in the RTL, is driven by the last flop of each chain"
