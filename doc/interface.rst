@@ -371,10 +371,14 @@ a retire of the old stamp would then retire the new one and break primitive
 order, so this rule is part of the interface. Cuyo-ROU ignores ``retire_valid``
 while ``rst_n`` is low and until its credits have been returned.
 
-A register access in flight when ``rst_n`` asserts completes after the reset
-ends. A write to a register that the reset clears may then take effect after
-the reset or be lost, and a read returns a value from after the reset. The
-order is free.
+A register access in flight when ``rst_n`` asserts is answered normally, but
+not before the reset ends if the ``clk`` side had not yet carried it out. An
+access that the ``clk`` side carried out before the reset returns the value
+from before the reset, and a write made then is cleared by the reset. One
+that it carries out after the reset returns the value from after the reset,
+and a write then takes effect. Which of the two happens is free, so a read of
+``HOLD_LIMIT`` in flight across a core reset returns either the old value or
+0xFF.
 
 Register bus reset in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
