@@ -369,7 +369,13 @@ count to zero, and never retires a slot that it received before the reset. A
 slot number handed out after the reset can equal one handed out before it, and
 a retire of the old stamp would then retire the new one and break primitive
 order, so this rule is part of the interface. Cuyo-ROU ignores ``retire_valid``
-while ``rst_n`` is low and until its credits have been returned.
+while ``rst_n`` is low and until the first of its credits has been returned.
+
+At an edge where ``rst_n`` is sampled low no stamp and no retire is taken,
+whatever ``raster_ready`` shows. The outputs are cleared by synchronous
+registers, so ``raster_ready``, ``ticket_valid``, ``release_valid`` and
+``retire_credit`` can still be high at the first edge at which ``rst_n`` is
+sampled low, and are low from the second such edge until the reset ends.
 
 A register access in flight when ``rst_n`` asserts is answered normally, but
 not before the reset ends if the ``clk`` side had not yet carried it out. An
@@ -480,7 +486,7 @@ stamp and retire edge numbers of the plan.
    * - ``quad_credit``
      - out
      - 1
-     - one input-queue entry freed (pulse). The queue has 8 entries, so the sender starts with 8 credits after reset
+     - one input-queue entry freed (pulse), high in the same cycle as ``result_valid`` of the quad that held it. The queue has 8 entries, so the sender starts with 8 credits after reset
    * - ``result_valid``
      - out
      - 1

@@ -80,9 +80,9 @@ module bank_input_queue
   end
 
   // check credits and pointer order
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     POINTER_BITS'(tail - head) <= POINTER_BITS'(BANK_QUEUE));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     POINTER_BITS'(launch - head) <= POINTER_BITS'(tail - head));
 
 endmodule

@@ -137,9 +137,9 @@ module bank_waiters
   end
 
   // check single wakes and free targets
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (hit & (hit - ENTRIES'(1))) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     insert_enable |-> !entry_valid[free_pointer]);
 
 endmodule

@@ -338,7 +338,7 @@ module epoch_bank
   assign scan_out = '0;
 
   // check that a held quad runs alone
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     hold_valid |-> !(select_valid || read_valid));
 
 endmodule

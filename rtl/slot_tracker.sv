@@ -294,6 +294,6 @@ module slot_tracker import rou_pkg::*; (
   assign scan_out = '0;
 
   // the hub takes only slots that were pushed
-  assert property (@(posedge clk) disable iff (!rst_n) take_q |-> queue_valid[0]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_q |-> queue_valid[0]);
 
 endmodule

@@ -60,7 +60,7 @@ module top_fifo #(
   end
 
   // neither overflow nor underflow
-  assert property (@(posedge clk) disable iff (!rst_n) push && !pop |-> count != COUNT_BITS'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> count != '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push && !pop |-> count != COUNT_BITS'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> count != '0);
 
 endmodule

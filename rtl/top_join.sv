@@ -125,6 +125,6 @@ module top_join import rou_pkg::*; (
   assign record_data = {44'd0, record_waiting, record_covered, record_ticket, {4{record_index}}};
 
   // results never come for a stamp that was not dispatched
-  assert property (@(posedge clk) disable iff (!rst_n) join_now |-> stamp_count != '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) join_now |-> stamp_count != '0);
 
 endmodule

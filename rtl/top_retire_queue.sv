@@ -89,6 +89,6 @@ module top_retire_queue import rou_pkg::*; (
   end
 
   // the sender never holds more than the queue's credits
-  assert property (@(posedge clk) disable iff (!rst_n) owed <= CREDIT_BITS'(RETIRE_QUEUE));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) owed <= CREDIT_BITS'(RETIRE_QUEUE));
 
 endmodule

@@ -138,7 +138,7 @@ module tracker_slot_state import rou_pkg::*; (
     assign release_request[slot] = held[slot] & ~|quads[slot];
 
     // a quad is woken once, and only while it waits
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(|(woken & (joined[slot] ? ~quads[slot] : quads[slot]))));
   end
 
