@@ -79,10 +79,23 @@ module bank_input_queue
     end
   end
 
+  // arm the checks at the first reset
+  // State before the first reset is arbitrary, so the assertions below stay
+  // off until a reset has been seen.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check credits and pointer order
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     POINTER_BITS'(tail - head) <= POINTER_BITS'(BANK_QUEUE));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     POINTER_BITS'(launch - head) <= POINTER_BITS'(tail - head));
 
 endmodule

@@ -337,8 +337,21 @@ module epoch_bank
 
   assign scan_out = '0;
 
+  // arm the checks at the first reset
+  // State before the first reset is arbitrary, so the assertions below stay
+  // off until a reset has been seen.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check that a held quad runs alone
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     hold_valid |-> !(select_valid || read_valid));
 
 endmodule

@@ -293,7 +293,20 @@ module slot_tracker import rou_pkg::*; (
 
   assign scan_out = '0;
 
+  // arm the checks at the first reset
+  // State before the first reset is arbitrary, so the assertions below stay
+  // off until a reset has been seen.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the hub takes only slots that were pushed
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_q |-> queue_valid[0]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) take_q |-> queue_valid[0]);
 
 endmodule

@@ -59,8 +59,21 @@ module top_fifo #(
     end
   end
 
+  // arm the checks at the first reset
+  // State before the first reset is arbitrary, so the assertions below stay
+  // off until a reset has been seen.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // neither overflow nor underflow
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push && !pop |-> count != COUNT_BITS'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> count != '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) push && !pop |-> count != COUNT_BITS'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) pop |-> count != '0);
 
 endmodule

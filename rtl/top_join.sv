@@ -124,7 +124,20 @@ module top_join import rou_pkg::*; (
   // every quad of a stamp goes to its bank at the same index
   assign record_data = {44'd0, record_waiting, record_covered, record_ticket, {4{record_index}}};
 
+  // arm the checks at the first reset
+  // State before the first reset is arbitrary, so the assertions below stay
+  // off until a reset has been seen.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // results never come for a stamp that was not dispatched
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) join_now |-> stamp_count != '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) join_now |-> stamp_count != '0);
 
 endmodule

@@ -88,7 +88,20 @@ module top_retire_queue import rou_pkg::*; (
     end
   end
 
+  // arm the checks at the first reset
+  // State before the first reset is arbitrary, so the assertions below stay
+  // off until a reset has been seen.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the sender never holds more than the queue's credits
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) owed <= CREDIT_BITS'(RETIRE_QUEUE));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) owed <= CREDIT_BITS'(RETIRE_QUEUE));
 
 endmodule

@@ -96,6 +96,19 @@ module tracker_slot_state import rou_pkg::*; (
   logic [SLOTS-1:0] held;
   logic [3:0]       quads [SLOTS];
 
+  // arm the checks at the first reset
+  // State before the first reset is arbitrary, so the assertions below stay
+  // off until a reset has been seen.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic [3:0] woken;
 
@@ -138,7 +151,7 @@ module tracker_slot_state import rou_pkg::*; (
     assign release_request[slot] = held[slot] & ~|quads[slot];
 
     // a quad is woken once, and only while it waits
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       !(|(woken & (joined[slot] ? ~quads[slot] : quads[slot]))));
   end
 
