@@ -192,7 +192,9 @@ quad ``q``:
 
 Latency from a stamp's transfer to its ticket is at most 9 cycles: if the stamp
 transfers at edge *n*, ``ticket_valid`` is sampled high at edge *n* + 9 at the
-latest. The design gives 8 cycles while no bank holds a quad (see `Wrap hold`_).
+latest. The design gives 8 cycles. The bound does not hold for a stamp that
+is held by the wrap hold or queued behind a held quad, and it holds again for
+stamps that arrive after the bank has drained its replay (see `Wrap hold`_).
 
 Retire and credits
 ~~~~~~~~~~~~~~~~~~
@@ -302,6 +304,7 @@ takes several cycles of both clocks.
      - [8k+7:8k] waiter entries in use in bank k
 
 A write to a "write clears" register clears it whatever the data and strobes.
+Bits that no field names read as 0 and ignore writes.
 ``STATUS``, ``WAITERS`` and the counters are sampled when the read reaches the
 ``clk`` domain.
 
