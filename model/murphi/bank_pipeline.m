@@ -3,7 +3,6 @@
 const
   INDICES: 2;
   TICKETS: 4;
-  REST: TICKETS - 1;
   WAITERS: 5;
   QUEUE_DEPTH: 4;
 
@@ -63,7 +62,7 @@ var
   running_ticket: array[index_value] of ticket_value;
 
 
--- Register helpers
+-- Empty registers and remove entries
 
 procedure empty_quad(var stage: quad_register);
 begin
@@ -131,57 +130,6 @@ begin
   end;
   running[i] := true;
   running_ticket[i] := t;
-end;
-
-
--- Every comparison is between values of one index, so all of them can be
--- turned by the same amount. Turn each index so that its retire count
--- is REST, which keeps the state space small and makes tickets wrap.
-procedure turn(value: ticket_value; amount: ticket_value; var result: ticket_value);
-begin
-  result := (value + amount) % TICKETS;
-end;
-
-procedure normalise(i: index_value);
-var
-  amount: ticket_value;
-begin
-  amount := (REST + TICKETS - retire_table[i]) % TICKETS;
-  turn(issue_table[i], amount, issue_table[i]);
-  turn(retire_table[i], amount, retire_table[i]);
-  if read_stage.valid then
-    if read_stage.index = i then
-      turn(read_stage.issue, amount, read_stage.issue);
-      turn(read_stage.retire, amount, read_stage.retire);
-    end;
-  end;
-  if select_stage.valid then
-    if select_stage.index = i then
-      turn(select_stage.issue, amount, select_stage.issue);
-      turn(select_stage.retire, amount, select_stage.retire);
-    end;
-  end;
-  if hold_stage.valid then
-    if hold_stage.index = i then
-      turn(hold_stage.issue, amount, hold_stage.issue);
-      turn(hold_stage.retire, amount, hold_stage.retire);
-    end;
-  end;
-  if retire_stage.valid then
-    if retire_stage.index = i then
-      turn(retire_stage.ticket, amount, retire_stage.ticket);
-    end;
-  end;
-  for k: waiter_position do
-    if k < waiter_count then
-      if waiter[k].index = i then
-        turn(waiter[k].ticket, amount, waiter[k].ticket);
-      end;
-    end;
-  end;
-  if running[i] then
-    turn(running_ticket[i], amount, running_ticket[i]);
-  end;
 end;
 
 
@@ -410,10 +358,6 @@ begin
     running[retire_index] := false;
     undefine running_ticket[retire_index];
   end;
-
-  for i: index_value do
-    normalise(i);
-  end;
 end;
 
 
@@ -430,8 +374,8 @@ startstate "after the table clear"
 begin
   hold_limit := limit;
   for i: index_value do
-    issue_table[i] := REST;
-    retire_table[i] := REST;
+    issue_table[i] := 0;
+    retire_table[i] := 0;
     running[i] := false;
     undefine running_ticket[i];
   end;

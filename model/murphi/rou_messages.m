@@ -8,10 +8,10 @@ const
   HOLD_LIMIT: 2;
   WAITERS: 2;
   INPUT_DEPTH: 2;
-  RESULT_DEPTH: 2;
+  RESULT_DEPTH: INPUT_DEPTH + 1;
   ALLOC_DEPTH: 2;
   RETIRE_CREDITS: 2;
-  REST: TICKETS - 1;
+  IDLE_COUNT: TICKETS - 1;
 
 type
   bank_id: scalarset(BANKS);
@@ -20,7 +20,7 @@ type
   ticket_value: 0..TICKETS-1;
   bank_mask: array[bank_id] of boolean;
 
-  scenario_kind: enum {HOLD_AND_ERRORS, CREDITS_AND_ERRORS, CORE_RESET};
+  scenario_kind: enum {HOLD_AND_ERRORS, WAITER_CREDITS, CORE_RESET};
   coverage_kind: enum {NO_QUAD, ONE_QUAD, BOTH_QUADS};
   slot_phase: enum {FREE, QUEUED, LIVE};
   port_phase: enum {PORT_FREE, PORT_TAKEN, PORT_TICKETED, PORT_RELEASED};
@@ -69,8 +69,8 @@ type
   hub_state: record
     alloc: array[0..ALLOC_DEPTH-1] of slot_id;
     alloc_count: 0..ALLOC_DEPTH;
-    stamp: array[0..RESULT_DEPTH-1] of stamp_entry;
-    stamp_count: 0..RESULT_DEPTH;
+    stamp: array[0..SLOTS-1] of stamp_entry;
+    stamp_count: 0..SLOTS;
     result: array[bank_id] of array[0..RESULT_DEPTH-1] of result_message;
     result_count: array[bank_id] of 0..RESULT_DEPTH;
     waiter_credit: array[bank_id] of 0..WAITERS;
@@ -116,7 +116,7 @@ var
 -- slots, and two are needed to reach the wrap hold.
 function waiter_entries(): 1..WAITERS;
 begin
-  if scenario = CREDITS_AND_ERRORS then
+  if scenario = WAITER_CREDITS then
     return 1;
   end;
   return WAITERS;
@@ -178,25 +178,25 @@ begin
 
   for b: bank_id do
     for i: index_value do
-      next_ticket[b][i] := REST;
-      next_run[b][i] := REST;
+      next_ticket[b][i] := IDLE_COUNT;
+      next_run[b][i] := IDLE_COUNT;
     end;
   end;
 end;
 
 
--- The counters of an index with nothing outstanding are moved to REST, so
+-- The counters of an index with nothing outstanding are moved to IDLE_COUNT, so
 -- that equal states compare equal and every run through an index wraps.
 procedure rest_index(b: bank_id; i: index_value);
 begin
-  bank[b].issue[i] := REST;
-  bank[b].retire[i] := REST;
-  next_ticket[b][i] := REST;
-  next_run[b][i] := REST;
+  bank[b].issue[i] := IDLE_COUNT;
+  bank[b].retire[i] := IDLE_COUNT;
+  next_ticket[b][i] := IDLE_COUNT;
+  next_run[b][i] := IDLE_COUNT;
 end;
 
 
--- Queue helpers
+-- Pop queues and remove waiters
 
 procedure pop_input(b: bank_id);
 begin
@@ -222,7 +222,7 @@ end;
 
 procedure pop_stamp();
 begin
-  for k: 0..RESULT_DEPTH - 1 do
+  for k: 0..SLOTS - 1 do
     if k + 1 < hub.stamp_count then
       hub.stamp[k] := hub.stamp[k+1];
     end;
@@ -319,8 +319,8 @@ ruleset start: scenario_kind do
     reset_sender();
     for b: bank_id do
       for i: index_value do
-        bank[b].issue[i] := REST;
-        bank[b].retire[i] := REST;
+        bank[b].issue[i] := IDLE_COUNT;
+        bank[b].retire[i] := IDLE_COUNT;
       end;
       bank[b].ready := true;
     end;
@@ -349,7 +349,7 @@ end;
 
 ruleset i: index_value; coverage: coverage_kind; first: bank_id do
   rule "hub takes a stamp"
-    hub.alloc_count > 0 & hub.stamp_count < RESULT_DEPTH &
+    hub.alloc_count > 0 &
     forall b: bank_id do
       bank[b].ready & bank[b].input_count < INPUT_DEPTH & hub.waiter_credit[b] > 0
     end
@@ -391,9 +391,17 @@ end;
 
 -- Bank takes a quad from its input queue
 
+-- The join takes the heads as soon as every bank has one, so no bank adds a
+-- result while a join is ready. Only the input credits then bound the
+-- result queues, and an overflow below is a fault of their depth.
+function join_ready(): boolean;
+begin
+  return hub.stamp_count > 0 & forall c: bank_id do hub.result_count[c] > 0 end;
+end;
+
 ruleset b: bank_id do
   rule "bank takes a quad"
-    bank[b].input_count > 0 &
+    bank[b].input_count > 0 & !join_ready() &
     (!bank[b].input[0].covered | outstanding(b, bank[b].input[0].index) < HOLD_LIMIT)
   ==>
   var
@@ -535,7 +543,7 @@ ruleset s: slot_id do
   end;
 
   rule "shader export sends an illegal retire"
-    scenario != CORE_RESET & sender[s].phase != RUNNING & sender_credit > 0 &
+    scenario = HOLD_AND_ERRORS & sender[s].phase != RUNNING & sender_credit > 0 &
     !illegal_retire_queued()
   ==>
   begin
@@ -714,8 +722,8 @@ ruleset b: bank_id do
   ==>
   begin
     for i: index_value do
-      bank[b].issue[i] := REST;
-      bank[b].retire[i] := REST;
+      bank[b].issue[i] := IDLE_COUNT;
+      bank[b].retire[i] := IDLE_COUNT;
     end;
     bank[b].ready := true;
   end;
@@ -759,12 +767,12 @@ begin
   return false;
 end;
 
-function holders(s: slot_id): 0..RESULT_DEPTH+ALLOC_DEPTH+1;
+function holders(s: slot_id): 0..SLOTS+ALLOC_DEPTH+1;
 var
-  count: 0..RESULT_DEPTH+ALLOC_DEPTH+1;
+  count: 0..SLOTS+ALLOC_DEPTH+1;
 begin
   count := 0;
-  for k := 0 to RESULT_DEPTH-1 do
+  for k := 0 to SLOTS-1 do
     if k < hub.stamp_count then
       if hub.stamp[k].slot = s then
         count := count + 1;
@@ -860,12 +868,29 @@ cover "the hub waits for a waiter credit"
   exists b: bank_id do hub.waiter_credit[b] = 0 & bank[b].waiter_count > 0 end;
 
 cover "one bank holds results for two stamps"
-  exists b: bank_id do hub.result_count[b] = RESULT_DEPTH end;
+  exists b: bank_id do hub.result_count[b] = INPUT_DEPTH end;
 
 cover "shader export holds two running slots"
   exists s: slot_id do exists u: slot_id do
     s != u & sender[s].phase = RUNNING & sender[u].phase = RUNNING
   end end;
+
+function illegal_head(phase: port_phase): boolean;
+begin
+  if retire_queue_count = 0 then
+    return false;
+  end;
+  return retire_queue[0].illegal & port[retire_queue[0].slot] = phase;
+end;
+
+cover "a retire of a free slot reaches the lookup"
+  illegal_head(PORT_FREE);
+
+cover "a retire of a slot without a ticket reaches the lookup"
+  illegal_head(PORT_TAKEN);
+
+cover "a retire of a slot not yet released reaches the lookup"
+  illegal_head(PORT_TICKETED);
 
 cover "a slot is taken again after a core reset"
   reset_done & exists s: slot_id do port[s] = PORT_TICKETED end;

@@ -1,0 +1,3 @@
+# Protocol models
+
+-include model/murphi/model.mk
