@@ -32,8 +32,9 @@ a check or the layout at risk.
      - A quad compares every broadcast whose table write lands on or after
        its own read edge, starting in the quad register (Cuyo-ROU plan,
        Ordering rules).
-     - bank pipeline Murphi model, and the testbench run that sweeps a retire
-       over every cycle of a stamp's bank pipeline at one index
+     - bank pipeline Murphi model (passes, and fails with the window one
+       cycle late), and the testbench run order, which sweeps a retire from
+       8 cycles before to 8 after a stamp at one index
    * - R2
      - Every stamp used the release port, which takes one slot per cycle. At
        one stamp per cycle the port had no idle cycle, so two wakes in one
@@ -84,8 +85,8 @@ a check or the layout at risk.
      - The limit is the register field ``HOLD_LIMIT`` (255 at reset), the
        specification says that the hold is unreachable at 255, and the
        testbench lowers the limit.
-     - testbench run with a lowered hold limit and hot-spot traffic, and the
-       bank pipeline Murphi model with a limit below ``WAITERS`` plus one
+     - testbench run hold (limits 1 to 3 with hot-spot traffic), and the
+       bank pipeline Murphi model with limits of 1 to 3 (passes)
    * - R7
      - A shader export that is not reset with ``rst_n`` keeps sending
        retires into the reset block and then receives 8 fresh credits, so it

@@ -210,7 +210,11 @@ credit is returned for each retire, at most 4 cycles after its transfer.
 
 A retire is legal for a slot whose stamp has been ticketed and released
 (ticket ready bits all 1, or the slot seen on the release port) and not yet
-retired. Shader export must not retire a slot that it received before a core
+retired. The earliest legal retire transfers at the edge after the one at
+which the ticket or the release was sampled. A retire is classified by the
+state of its slot when the tracker looks it up, two edges after its
+transfer, so an illegal retire of a slot that has been freed and taken again
+in between retires the new stamp, and no port can tell. Shader export must not retire a slot that it received before a core
 reset (see `Resets`_).
 
 Release
