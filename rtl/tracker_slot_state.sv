@@ -96,15 +96,23 @@ module tracker_slot_state import rou_pkg::*; (
   logic [SLOTS-1:0] held;
   logic [3:0]       quads [SLOTS];
 
-  // arm the checks at the first reset
-  // State before the first reset is arbitrary, so the assertions below stay
-  // off until a reset has been seen.
-  logic checks_armed;
+  // arm the checks after a reset of four cycles
+  // State before the first reset is arbitrary, and at power-up a reset
+  // register can read low for a few cycles by chance, so the assertions
+  // below wait for a reset that the reset pin really drove.
+  logic [2:0] reset_cycles;
+  logic       checks_armed;
 
+  initial reset_cycles = 3'd0;
   initial checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
       checks_armed <= 1'b1;
     end
   end
