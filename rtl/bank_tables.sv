@@ -54,11 +54,12 @@ module bank_tables
   end
 
   // build write words and lane masks
+  // Shift the lane mask into place. Yosys writes a variable part-select here
+  // as a select at a negative offset, and Verilator reads that as lane 0 for
+  // every index.
   always_comb begin
-    issue_mask = '0;
-    issue_mask[{issue_write_index[2:0], 3'b000} +: 8] = 8'hFF;
-    retire_mask = '0;
-    retire_mask[{retire_write_index[2:0], 3'b000} +: 8] = 8'hFF;
+    issue_mask = 64'hFF << {issue_write_index[2:0], 3'b000};
+    retire_mask = 64'hFF << {retire_write_index[2:0], 3'b000};
 
     if (clearing) begin
       issue_address = clear_address;
