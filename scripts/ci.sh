@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 levels="epoch_bank slot_tracker cuyo_rou"
 out=build/ci
-cores=4
+cores=12
 mkdir -p $out
 
 passed=0
@@ -45,10 +45,11 @@ verdict() {
   [ "$status" -eq 0 ] && [[ $last =~ $pattern ]]
 }
 
-# Locked limits, design descriptions, the testbench on RTL and its figures
+# Locked limits, design descriptions, the testbench on RTL, its coverage,
+# mutants and figures
 for level in $levels; do
   step signoff-$level verdict '^SIGNOFF (PASS|OPEN|PARTIAL)' \
-    signoff run signoff/$level.toml --only lock,design,bench,goals --out $out/$level -j $cores
+    signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants,goals --out $out/$level -j $cores
 done
 
 # Reference model
@@ -83,6 +84,7 @@ done
 step selftest-floorplan python3 scripts/check_floorplan.py --selftest
 step selftest-targets python3 scripts/check_targets.py selftest
 step selftest-flat-clock python3 scripts/check_flat_clock.py --selftest
+step selftest-scan make scan-selftest
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
