@@ -8,7 +8,8 @@ KIT_LEFS := $(addprefix $(KIT_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 PARTITION_COPIES := u_bank0=epoch_bank u_bank1=epoch_bank u_bank2=epoch_bank u_bank3=epoch_bank u_slot_tracker=slot_tracker
 
-.PHONY: check-floorplan check-targets check-flat-clock check-selftests
+.PHONY: check-floorplan check-targets check-flat-clock check-selftests flat-timing flat-timing-eco \
+  flat-timing-selftest
 
 # Floorplan and scan targets of every level's final layout
 check-floorplan:
@@ -33,8 +34,38 @@ check-flat-clock:
 	  --spef cuyo_rou=$(SIGNOFF_OUT)/cuyo_rou/parasitics/SS.spef \
 	    $(foreach copy,$(PARTITION_COPIES),$(word 1,$(subst =, ,$(copy)))=$(SIGNOFF_OUT)/$(word 2,$(subst =, ,$(copy)))/parasitics/SS.spef)
 
+# Setup at SS and hold at FF in both modes, timed flat over every level
+# The netlists and parasitics come from sign-off's runs. FLAT_SOURCE=flow takes
+# the flow's final netlists and its one extracted SPEF at both corners.
+FLAT_SOURCE ?= signoff
+FLAT_TIMING_WORK ?= build/flat_timing
+FLAT_THREADS ?= 3
+flat_netlist = $(if $(filter flow,$(FLAT_SOURCE)),$(2)/6_final.v,$(SIGNOFF_OUT)/$(1)/layout/final.v)
+flat_spef = $(if $(filter flow,$(FLAT_SOURCE)),$(2)/6_final.spef,$(SIGNOFF_OUT)/$(1)/parasitics/{corner}.spef)
+FLAT_PARTITIONS = --netlist $(call flat_netlist,epoch_bank,build/epoch_bank/results) \
+  $(call flat_netlist,slot_tracker,build/slot_tracker/results)
+FLAT_COPIES = $(foreach copy,$(PARTITION_COPIES),$(word 1,$(subst =, ,$(copy)))=$(call \
+  flat_spef,$(word 2,$(subst =, ,$(copy))),build/$(word 2,$(subst =, ,$(copy)))/results))
+
+flat-timing:
+	python3 scripts/flat_timing.py --work $(FLAT_TIMING_WORK)/cuyo_rou --threads $(FLAT_THREADS) \
+	  $(FLAT_PARTITIONS) $(call flat_netlist,cuyo_rou,build/cuyo_rou/results) \
+	  --spef cuyo_rou=$(call flat_spef,cuyo_rou,build/cuyo_rou/results) $(FLAT_COPIES)
+
+# The ECO revision, with its overlay of the port budgets
+flat-timing-eco:
+	python3 scripts/flat_timing.py --work $(FLAT_TIMING_WORK)/cuyo_rou_eco --threads $(FLAT_THREADS) \
+	  $(FLAT_PARTITIONS) $(call flat_netlist,cuyo_rou_eco,build/eco/results) \
+	  --spef cuyo_rou=$(call flat_spef,cuyo_rou_eco,build/eco/results) $(FLAT_COPIES) \
+	  --sdc constraints/cuyo_rou.sdc eco/cuyo_rou_eco.sdc
+
+# Time the broken two-level cases
+flat-timing-selftest:
+	python3 scripts/flat_timing.py --selftest --work $(FLAT_TIMING_WORK) --threads $(FLAT_THREADS)
+
 # Each own check fails on its broken case
 check-selftests:
 	python3 scripts/check_floorplan.py --selftest
 	python3 scripts/check_targets.py selftest
 	python3 scripts/check_flat_clock.py --selftest
+	python3 scripts/flat_timing.py --selftest --work $(FLAT_TIMING_WORK) --threads $(FLAT_THREADS)
