@@ -85,6 +85,7 @@ step selftest-floorplan python3 scripts/check_floorplan.py --selftest
 step selftest-targets python3 scripts/check_targets.py selftest
 step selftest-flat-clock python3 scripts/check_flat_clock.py --selftest
 step selftest-scan make scan-selftest
+step selftest-flat-timing python3 scripts/flat_timing.py --selftest
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
