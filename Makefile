@@ -2,7 +2,7 @@
 
 # Partitions and their stages
 LEVELS := epoch_bank slot_tracker
-LEVEL_STAGES := synth floorplan place cts views check equiv report image
+LEVEL_STAGES := synth floorplan place cts groute route fill final gds views check equiv report image
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/common/level.mk
 
 .PHONY: ci-flow $(foreach stage,$(LEVEL_STAGES),$(addprefix $(stage)-,$(LEVELS)))

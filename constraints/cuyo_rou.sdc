@@ -124,9 +124,11 @@ set_output_delay {*}$bus -min 0 [get_ports {scan_out[15]}]
 
 # Resets
 # In shift mode test_mode passes both resets straight to the registers, and
-# the tester drives them like the scan inputs.
+# the tester drives them like the scan inputs. The layout mode times them so
+# too, so that the flow repairs the removal checks at the reset synchronizers,
+# which only shift mode has.
 set async_resets [get_ports {rst_n s_axi_aresetn}]
-if {$mode eq "shift"} {
+if {$mode ne "func"} {
   set_input_delay {*}$core -max $scan_max [get_ports rst_n]
   set_input_delay {*}$core -min 0 [get_ports rst_n]
   set_input_delay {*}$bus -max $bus_max [get_ports s_axi_aresetn]

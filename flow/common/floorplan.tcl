@@ -57,6 +57,39 @@ source $::env(MAKE_TRACKS)
 set_layers
 
 # Place the macros
+# Where a track of the layer above crosses a macro pin, the router drops a via
+# onto it, and the via's enclosure on the pin's layer came too near the
+# macro's obstruction and supply bars. Each macro is therefore moved by less
+# than a track, in the directions that the level asks, so that its pins lie on
+# tracks of their own layer and halfway between two tracks of the layer above,
+# and every pin is entered along its own layer.
+proc snap_to_tracks {position tracks rounding {shift 0.0}} {
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  set offset [expr {$origin + $shift * $pitch}]
+  set steps [::tcl::mathfunc::$rounding [expr {($position - $offset) / double($pitch)}]]
+  return [expr {round($offset + $steps * $pitch)}]
+}
+
+proc align_macro_pins {inst x_rounding y_rounding} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      break
+    }
+  }
+  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set dx [expr {[snap_to_tracks $pin_x [[$block findTrackGrid $above] getGridX] $x_rounding 0.5] - $pin_x}]
+  set dy [expr {[snap_to_tracks $pin_y [[$block findTrackGrid $layer] getGridY] $y_rounding] - $pin_y}]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+}
+
 set core [$block getCoreArea]
 set core_llx [expr {[$core xMin] / double($dbu)}]
 set core_lly [expr {[$core yMin] / double($dbu)}]

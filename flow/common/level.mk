@@ -85,22 +85,63 @@ $(eval $(call layout_stage,4,cts,$(PLACE_DB),, \
   CLUSTER=$(CTS_SINK_CLUSTER_SIZE)/$(CTS_SINK_CLUSTER_DIAMETER) HOLD_MARGIN=$(HOLD_SLACK_MARGIN) \
   FAST_LIBS="$(FAST_LIB_FILES)"))
 
+# Global route, which stops on overflow, with limit, setup and hold repair
+GROUTE_DB := $(RESULTS_DIR)/5_1_groute.odb
+$(eval $(call layout_stage,5_1,groute,$(CTS_DB),, \
+  ADJUSTMENT=$(ROUTING_LAYER_ADJUSTMENT) HOLD_MARGIN=$(HOLD_SLACK_MARGIN) FAST_LIBS="$(FAST_LIB_FILES)"))
+
+# Detailed route on the partition's layers, timed on extracted wires
+ROUTE_DB := $(RESULTS_DIR)/5_2_route.odb
+$(eval $(call layout_stage,5_2,route,$(GROUTE_DB),, \
+  LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) RULES=$(RCX_RULES) FAST_LIBS="$(FAST_LIB_FILES)"))
+
+# Filler cells in every gap of the rows
+FILL_DB := $(RESULTS_DIR)/5_3_fill.odb
+$(eval $(call layout_stage,5_3,fill,$(ROUTE_DB),, FILL="$(FILL_CELLS)"))
+
+# Final database, DEF, netlist and parasitics, with the routing checks
+FINAL_DB := $(RESULTS_DIR)/6_final.odb
+$(eval $(call layout_stage,6,final,$(FILL_DB),, \
+  FILL="$(FILL_CELLS)" RULES=$(RCX_RULES) FAST_LIBS="$(FAST_LIB_FILES)"))
+
+# Layout stream, with the cells' own layouts merged in
+FINAL_GDS := $(RESULTS_DIR)/6_final.gds
+.PHONY: gds
+gds: $(FINAL_GDS)
+
+$(WORK_DIR)/6_gds.key: $(FINAL_DB) FORCE
+	@$(STAMP) $@ $(FINAL_DB) $(FLOW_DIR)/common/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	  $(GDS_FILES) EMPTY="$(GDS_ALLOW_EMPTY)" DATATYPES=$(GDS_PIN_DATATYPE)/$(GDS_METAL_DATATYPE)
+
+$(FINAL_GDS): $(WORK_DIR)/6_gds.key
+	@echo "layout stream of $(LEVEL)"
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/common/gds.py --def $(RESULTS_DIR)/6_final.def --top $(DESIGN_NAME) \
+	  --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cells $(GDS_FILES) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --pin-datatype $(GDS_PIN_DATATYPE) --metal-datatype $(GDS_METAL_DATATYPE) \
+	  --out $@ 2>&1 | tee $(LOG_DIR)/6_gds.log
+
 # Views for the top: a LEF abstract and one timing model for each corner
-export VIEW_SOURCE_DB := $(CTS_DB)
+# They come from the routed database and its parasitics. VIEW_STAGE=4_cts
+# gives early views of the clock tree, with estimated wires, so that the top
+# can start before the partition is routed.
+VIEW_STAGE ?= 6_final
+export VIEW_SOURCE_DB := $(RESULTS_DIR)/$(VIEW_STAGE).odb
+export VIEW_PARASITICS := $(if $(filter 6_final,$(VIEW_STAGE)),$(RESULTS_DIR)/6_final.spef)
 VIEW_FILES := $(RESULTS_DIR)/$(DESIGN_NAME).lef \
   $(foreach suffix,SS TT FF,$(RESULTS_DIR)/$(DESIGN_NAME)_$(suffix).lib)
 
 .PHONY: views
 views: $(VIEW_FILES)
 
-$(WORK_DIR)/5_views.key: $(VIEW_SOURCE_DB) FORCE
-	@$(STAMP) $@ $(VIEW_SOURCE_DB) $(SDC_FILE) $(FLOW_DIR)/common/load.tcl $(FLOW_DIR)/common/views.tcl \
-	  $(LIB_SETTINGS) TYPICAL="$(TYPICAL_LIB_FILES)" FAST="$(FAST_LIB_FILES)" COMMAND="$(RUN_PNR)"
+$(WORK_DIR)/7_views.key: $(VIEW_SOURCE_DB) FORCE
+	@$(STAMP) $@ $(VIEW_SOURCE_DB) $(VIEW_PARASITICS) $(SDC_FILE) $(FLOW_DIR)/common/load.tcl \
+	  $(FLOW_DIR)/common/views.tcl $(LIB_SETTINGS) TYPICAL="$(TYPICAL_LIB_FILES)" FAST="$(FAST_LIB_FILES)" \
+	  COMMAND="$(RUN_PNR)"
 
-$(VIEW_FILES) &: $(WORK_DIR)/5_views.key
-	@echo "views of $(LEVEL)"
+$(VIEW_FILES) &: $(WORK_DIR)/7_views.key
+	@echo "views of $(LEVEL) from $(VIEW_STAGE)"
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner $(RUN_PNR) $(FLOW_DIR)/common/views.tcl 2>&1 | tee $(LOG_DIR)/5_views_$$corner.log || exit 1; \
+	  VIEW_CORNER=$$corner $(RUN_PNR) $(FLOW_DIR)/common/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_$$corner.log || exit 1; \
 	done
 
 # Checks of the placed partition: constraints in every mode, macros, supplies
@@ -112,8 +153,12 @@ check: $(PLACE_DB)
 report: $(PLACE_DB)
 	$(RUN_PNR) $(FLOW_DIR)/common/report.tcl 2>&1 | tee $(LOG_DIR)/3_report.log
 
-# Picture of the placed partition
+# Picture of the partition, routed by default
+# IMAGE_STAGE=3_place draws the placed one. At 0.3 um a pixel the routed
+# picture stays small enough to keep with the documents.
 OPENROAD_EXE ?= openroad
-image: $(PLACE_DB)
-	IMAGE_DEF=$(RESULTS_DIR)/3_place.def IMAGE_FILE=$(REPORTS_DIR)/3_place.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/common/image.tcl 2>&1 | tee $(LOG_DIR)/3_image.log
+IMAGE_STAGE ?= 6_final
+export IMAGE_RESOLUTION ?= 0.3
+image: $(RESULTS_DIR)/$(IMAGE_STAGE).odb
+	IMAGE_DEF=$(RESULTS_DIR)/$(IMAGE_STAGE).def IMAGE_FILE=$(REPORTS_DIR)/$(IMAGE_STAGE).png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/common/image.tcl 2>&1 | tee $(LOG_DIR)/$(IMAGE_STAGE)_image.log

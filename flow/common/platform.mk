@@ -64,3 +64,23 @@ export CTS_SINK_CLUSTER_DIAMETER ?= 40
 # Hold is repaired at the fast corner with a margin for the top's flat timing,
 # where hold inside a block reads a few ps worse than alone.
 export HOLD_SLACK_MARGIN ?= 10
+
+# Routing
+# Global routing holds back a quarter of each layer's tracks for the detailed
+# router, as the platform does.
+export ROUTING_LAYER_ADJUSTMENT ?= 0.25
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Fill
+# Each gap takes the fillers of its neighbours' flavour, so that the threshold
+# implants run on unbroken.
+export FILL_CELLS = $(foreach vt,$(VT_FLAVORS),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+
+# Layout stream
+# The register file ships no layout, so its cell stays empty in the stream.
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES = $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+export GDS_ALLOW_EMPTY = fakeregfile_128x64
+export GDS_PIN_DATATYPE = 251
+export GDS_METAL_DATATYPE = 0
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -7,10 +7,31 @@ set ::env(TIMING_CORNERS) $corner
 set ::env(LOAD_DB) $::env(VIEW_SOURCE_DB)
 set ::clock_tree_built 1
 set ::timing_views 1
-source $::env(FLOW_DIR)/common/load.tcl
+
+# Read the constraints without their driving cells
+# The model would count a driver into every arc of its ports, and the top
+# times its own drivers into them.
 set results $::env(RESULTS_DIR)
+set sdc_file $results/views_$corner.sdc
+set source [open $::env(SDC_FILE)]
+set copy [open $sdc_file w]
+foreach line [split [read $source] \n] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
+set ::env(SDC_FILE) $sdc_file
+source $::env(FLOW_DIR)/common/load.tcl
 set design $::env(DESIGN_NAME)
-estimate_parasitics -placement
+
+# Take the routed parasitics where the source has them
+if {$::env(VIEW_PARASITICS) ne ""} {
+  read_spef $::env(VIEW_PARASITICS)
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing model of this corner
 set suffix [dict get {slow SS typical TT fast FF} $corner]

@@ -27,13 +27,14 @@ export DONT_USE_CELLS := $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
 
 # Floorplan
 # The partitions keep their own outlines, and these are the top's own widths.
-# Both channels stay within the 12 um of a plain channel after the partitions
-# are shifted onto the top's tracks. The west strip holds the retire queue and
-# its spares. The hub holds the ingress, the join and the register file. The
-# top places about 800 um2 of cells, which take about 1,450 um2 at the
-# placement density, and a hub of 24 um beside the tracker's 112 um gives
-# 2,700 um2, which leaves room for the clock tree, hold buffers and the ECO.
-# The notch then takes 23% of the bounding box.
+# Each partition stands on a site, an even row and the top's tracks, and the
+# channels are the widest that this allows up to the widths below, which
+# keeps both within the 12 um of a plain channel. The west strip holds the
+# retire queue and its spares. The hub holds the ingress, the join and the
+# register file. The top places about 800 um2 of cells, which take about
+# 1,450 um2 at the placement density, and a hub of 24 um beside the tracker's
+# 112 um gives 2,700 um2, which leaves room for the clock tree, hold buffers
+# and the ECO. The notch then takes 24% of the bounding box.
 export DIE_MARGIN = 1.08
 export CENTRE_CHANNEL = 11.88
 export HORIZONTAL_CHANNEL = 11.88

@@ -30,30 +30,26 @@ foreach {name master_name} {bank epoch_bank tracker slot_tracker} {
   puts [format "floorplan: %s outline %.3f x %.3f um" $master_name [set ${name}_width] [set ${name}_height]]
 }
 
-# Lay out the L in core coordinates
-# The banks and the centre channel set the width of the south arm, the banks
-# and the horizontal channel the height of the notch's south edge, and the
-# tracker the height of the north arm. The west strip and the hub flank the
-# tracker, and the notch takes the rest of the north-east. Each partition gets
-# one M5 pitch of room beyond its outline, because the macro placer may shift
-# it by up to that much to bring its pins onto the top's tracks. Channels are
-# rounded down, so that they stay within their widths after such a shift.
+# Find the partitions' spots in core coordinates
+# Each partition stands on a site and an even row, with every pin on one of
+# the top's tracks. The banks and the centre channel set the width of the
+# south arm, the banks and the horizontal channel the height of the notch's
+# south edge, and the tracker the height of the north arm. Channels are
+# measured between outlines and rounded down, so that neither exceeds its
+# width. The west strip and the hub flank the tracker, and the notch takes
+# the rest of the north-east.
 set site_width 0.054
 set row_height 0.270
-set track_room 0.048
 set margin $::env(DIE_MARGIN)
 set core_west $margin
 set core_south $margin
-set bank_slot [expr {$bank_width + $track_room}]
-set centre_west [grid_up [expr {$core_west + 2 * $bank_slot}] $site_width]
-set centre_east [expr {$centre_west + [grid_down $::env(CENTRE_CHANNEL) $site_width]}]
-set core_east [grid_up [expr {$centre_east + 2 * $bank_slot}] $site_width]
-set channel_south [grid_up [expr {$core_south + $bank_height}] $row_height]
-set arm_south [expr {$channel_south + [grid_down $::env(HORIZONTAL_CHANNEL) $row_height]}]
-set core_north [grid_up [expr {$arm_south + $tracker_height + $track_room}] $row_height]
-set tracker_west [grid_up [expr {$core_west + $::env(WEST_STRIP)}] $site_width]
-set hub_west [expr {$tracker_west + $tracker_width + $track_room}]
-set notch_west [grid_up [expr {$hub_west + $::env(HUB_WIDTH)}] $site_width]
+source $level_dir/partitions.tcl
+set core_east [grid_up [expr {$bank_x(3) + $bank_width}] $site_width]
+set arm_south [expr {$core_south + [grid_down [expr {$banks_north - $core_south + $::env(HORIZONTAL_CHANNEL)}] $row_height]}]
+set core_north [expr {$core_south + [grid_up [expr {$tracker_y + $tracker_height - $core_south}] $row_height]}]
+set tracker_west $tracker_x
+set hub_west [expr {$tracker_x + $tracker_width}]
+set notch_west [expr {$core_west + [grid_up [expr {$hub_west + $::env(HUB_WIDTH) - $core_west}] $site_width]}]
 
 # Make the die an L with the notch at the north-east
 set die_east [expr {$core_east + $margin}]
@@ -80,7 +76,10 @@ puts [format "floorplan: core %.1f um2, partitions %.1f um2, left to the top %.1
   $core_area $partition_area [expr {$core_area - $partition_area}]]
 
 # Place the partitions
-source $level_dir/partitions.tcl
+place_partitions
+puts [format "floorplan: centre channel %.3f um, horizontal channel %.3f um under the tracker and %.3f um under the notch, west strip %.3f um, hub %.3f um" \
+  [expr {$centre_east - $centre_west}] [expr {$tracker_y - $banks_north}] [expr {$arm_south - $banks_north}] \
+  [expr {$tracker_x - $core_west}] [expr {$notch_west - $hub_west}]]
 
 # Swap flops for scan flops
 source $::env(FLOW_DIR)/common/scan_swap.tcl

@@ -11,6 +11,8 @@ proc bus {name width} {
 # Place pins along one inner edge of the notch, every second track from the corner
 # The router treats the notch as an obstruction, so a pin that touches an
 # inner edge shorts to it. Each pin ends NOTCH_PIN_SETBACK short of the edge.
+# The grid's straps reach into the margin along the edge, so a track that
+# would bring a pin near a strap on its layer is passed over.
 proc notch_pins {names layer_name edge corner_gap} {
   global block notch_x notch_y
   set dbu [$block getDbUnitsPerMicron]
@@ -28,24 +30,62 @@ proc notch_pins {names layer_name edge corner_gap} {
     set start [expr {round(($notch_x + $corner_gap) * $dbu)}]
     set across [expr {$notch_y - $setback - $length / 2}]
   }
-  set free {}
-  foreach track $tracks {
-    if {$track >= $start} {
-      lappend free $track
-    }
-  }
-  set tracks [lsort -integer $free]
-  set slot 0
-  foreach name $names {
-    if {$name eq ""} {
-      incr slot 2
+
+  # Collect the straps on this layer near the edge, widened by the spacing
+  # and one pitch more, which keeps the straps' line ends clear too
+  set clear [expr {[$layer getSpacing] + [$layer getWidth] / 2 + [$layer getPitch]}]
+  set across_dbu [expr {round($across * $dbu)}]
+  set reach [expr {round($length * $dbu) + $clear}]
+  set blocked {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
       continue
     }
-    set along [expr {[lindex $tracks $slot] / double($dbu)}]
-    if {$edge eq "west"} {
-      place_pin -pin_name $name -layer $layer_name -location [list $across $along] -pin_size [list $length $width]
-    } else {
-      place_pin -pin_name $name -layer $layer_name -location [list $along $across] -pin_size [list $width $length]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        if {$edge eq "west"} {
+          lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] low high side_low side_high
+        } else {
+          lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] low high side_low side_high
+        }
+        if {$side_high >= $across_dbu - $reach && $side_low <= $across_dbu + $reach} {
+          lappend blocked [list [expr {$low - $clear}] [expr {$high + $clear}]]
+        }
+      }
+    }
+  }
+
+  set free {}
+  foreach track [lsort -integer $tracks] {
+    if {$track < $start} {
+      continue
+    }
+    set open 1
+    foreach span $blocked {
+      if {$track > [lindex $span 0] && $track < [lindex $span 1]} {
+        set open 0
+        break
+      }
+    }
+    lappend free [list $track $open]
+  }
+
+  # Take every second track, moving on past any blocked one
+  set slot 0
+  foreach name $names {
+    while {![lindex $free $slot 1]} {
+      incr slot
+    }
+    if {$name ne ""} {
+      set along [expr {[lindex $free $slot 0] / double($dbu)}]
+      if {$edge eq "west"} {
+        place_pin -pin_name $name -layer $layer_name -location [list $across $along] -pin_size [list $length $width]
+      } else {
+        place_pin -pin_name $name -layer $layer_name -location [list $along $across] -pin_size [list $width $length]
+      }
     }
     incr slot 2
   }

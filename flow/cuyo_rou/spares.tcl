@@ -90,13 +90,16 @@ proc place_spares {group box flops gates_each} {
   # Wire the clock, the scan enable and the ties
   set clock_net [[$block findBTerm clk] getNet]
   set scan_enable [[$block findBTerm scan_en] getNet]
+  # Name each tie's net apart from the cell, since a netlist can't hold a
+  # wire and an instance of one name.
   set ties [lrange $spares $loads end]
-  set tie_nets [lmap tie $ties {
-    set net [odb::dbNet_create $block [$tie getName]]
+  set tie_nets {}
+  foreach tie $ties {
+    set net [odb::dbNet_create $block spare_${group}_low_[llength $tie_nets]]
     [$tie findITerm L] connect $net
     $tie setDoNotTouch 1
-    set net
-  }]
+    lappend tie_nets $net
+  }
   set load 0
   foreach inst [lrange $spares 0 $loads-1] {
     set tie_net [lindex $tie_nets [expr {$load / 8}]]

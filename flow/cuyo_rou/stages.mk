@@ -22,7 +22,7 @@ LEVEL_DIR := $(FLOW_DIR)/$(LEVEL)
 FLOORPLAN_DB := $(RESULTS_DIR)/2_floorplan.odb
 PLACE_DB := $(RESULTS_DIR)/3_place.odb
 
-.PHONY: synth floorplan place check report image FORCE
+.PHONY: synth floorplan place cts groute route fill final gds check report image FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -62,6 +62,69 @@ $(PLACE_DB): $(WORK_DIR)/3_place.key
 	@echo "placement of $(LEVEL)"
 	$(RUN_PNR) $(LEVEL_DIR)/place.tcl 2>&1 | tee $(LOG_DIR)/3_place.log
 
+# Layout stages after placement
+# Each stage runs flow/cuyo_rou/NAME.tcl on the result of the one before and
+# writes its own database. Its key holds the content of that result, of the
+# partitions' timing views, of its scripts and of its settings. Arguments:
+# number, name, input, further files, settings.
+PARTITION_VIEWS := $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS)
+define top_stage
+$(WORK_DIR)/$(1)_$(2).key: $(3) FORCE
+	@$$(STAMP) $$@ $(3) $$(SDC_FILE) $$(PARTITION_VIEWS) $$(FLOW_DIR)/common/load.tcl $$(LEVEL_DIR)/$(2).tcl \
+	  $$(LEVEL_DIR)/clocks.tcl $(4) $$(wildcard $$(TOOL_HOOKS)/$(2).tcl) COMMAND="$$(RUN_PNR)" \
+	  LIBS="$$(SLOW_LIB_FILES)" FAST_LIBS="$$(FAST_LIB_FILES)" DONT_USE="$$(LAYOUT_DONT_USE_CELLS)" $(5)
+
+$(RESULTS_DIR)/$(1)_$(2).odb: $(WORK_DIR)/$(1)_$(2).key
+	@echo "$(2) of $$(LEVEL)"
+	$$(RUN_PNR) $$(LEVEL_DIR)/$(2).tcl 2>&1 | tee $$(LOG_DIR)/$(1)_$(2).log
+
+$(2): $(RESULTS_DIR)/$(1)_$(2).odb
+endef
+
+# Clock tree: both trees, port budgets from the mean arrival, setup and hold repair
+CTS_DB := $(RESULTS_DIR)/4_cts.odb
+$(eval $(call top_stage,4,cts,$(PLACE_DB),, \
+  CLOCK_LAYER=$(CTS_CLOCK_LAYER) BUFFERS="$(CTS_BUF_LIST)" ROOT=$(CTS_ROOT_BUF) \
+  CLUSTER=$(CTS_SINK_CLUSTER_SIZE)/$(CTS_SINK_CLUSTER_DIAMETER) HOLD_MARGIN=$(HOLD_SLACK_MARGIN)))
+
+# Global route, which stops on overflow, with limit, setup and hold repair
+GROUTE_DB := $(RESULTS_DIR)/5_1_groute.odb
+$(eval $(call top_stage,5_1,groute,$(CTS_DB),, \
+  ADJUSTMENT=$(ROUTING_LAYER_ADJUSTMENT) HOLD_MARGIN=$(HOLD_SLACK_MARGIN) \
+  LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)))
+
+# Detailed route, timed on extracted wires
+ROUTE_DB := $(RESULTS_DIR)/5_2_route.odb
+$(eval $(call top_stage,5_2,route,$(GROUTE_DB),, \
+  LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) RULES=$(RCX_RULES)))
+
+# Filler cells in every gap of the rows
+FILL_DB := $(RESULTS_DIR)/5_3_fill.odb
+$(eval $(call top_stage,5_3,fill,$(ROUTE_DB),, FILL="$(FILL_CELLS)"))
+
+# Final database, DEF, netlist and parasitics, with the routing check
+FINAL_DB := $(RESULTS_DIR)/6_final.odb
+$(eval $(call top_stage,6,final,$(FILL_DB),, \
+  FILL="$(FILL_CELLS)" TAP=$(TAP_CELL_NAME) RULES=$(RCX_RULES)))
+
+# Layout stream, with the cells' and the partitions' own layouts merged in
+FINAL_GDS := $(RESULTS_DIR)/6_final.gds
+PARTITION_GDS := $(foreach part,$(PARTITIONS),$(PARTITION_DIR)/$(part)/results/6_final.gds)
+gds: $(FINAL_GDS)
+
+$(PARTITION_GDS):
+	@echo "missing partition layout $@: stream the partitions first"; false
+
+$(WORK_DIR)/6_gds.key: $(FINAL_DB) $(PARTITION_GDS) FORCE
+	@$(STAMP) $@ $(FINAL_DB) $(LEVEL_DIR)/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	  $(GDS_FILES) $(PARTITION_GDS) EMPTY="$(GDS_ALLOW_EMPTY)"
+
+$(FINAL_GDS): $(WORK_DIR)/6_gds.key
+	@echo "layout stream of $(LEVEL)"
+	$(KLAYOUT_PYTHON) $(LEVEL_DIR)/gds.py --def $(RESULTS_DIR)/6_final.def --top $(DESIGN_NAME) \
+	  --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cells $(GDS_FILES) \
+	  --blocks $(PARTITION_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(LOG_DIR)/6_gds.log
+
 # Checks of the placed top: constraints in every mode, partitions, supplies
 export MACRO_ORIENTATIONS := R0 MY
 export SUPPLY_PIN_LAYER := M7
@@ -73,8 +136,11 @@ check: $(PLACE_DB)
 report: $(PLACE_DB)
 	$(RUN_PNR) $(FLOW_DIR)/common/report.tcl 2>&1 | tee $(LOG_DIR)/3_report.log
 
-# Picture of the placed top
+# Picture of the top, routed by default
+# IMAGE_STAGE=3_place draws the placed one, and IMAGE_OUT names another file.
 OPENROAD_EXE ?= openroad
-image: $(PLACE_DB)
-	IMAGE_DEF=$(RESULTS_DIR)/3_place.def IMAGE_FILE=$(REPORTS_DIR)/3_place.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/common/image.tcl 2>&1 | tee $(LOG_DIR)/3_image.log
+IMAGE_STAGE ?= 6_final
+IMAGE_OUT ?= $(REPORTS_DIR)/$(IMAGE_STAGE).png
+image: $(RESULTS_DIR)/$(IMAGE_STAGE).odb
+	IMAGE_DEF=$(RESULTS_DIR)/$(IMAGE_STAGE).def IMAGE_FILE=$(IMAGE_OUT) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_EXE) -exit -no_init $(LEVEL_DIR)/image.tcl 2>&1 | tee $(LOG_DIR)/$(IMAGE_STAGE)_image.log

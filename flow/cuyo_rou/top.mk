@@ -2,8 +2,10 @@
 
 TOP_MAKE = $(MAKE) --no-print-directory -f flow/cuyo_rou/stages.mk
 
-.PHONY: synth-cuyo_rou floorplan-cuyo_rou place-cuyo_rou check-cuyo_rou report-cuyo_rou image-cuyo_rou
+TOP_TARGETS := synth floorplan place cts groute route fill final gds check report image
 
-# Stages of the top, as floorplan-cuyo_rou or place-cuyo_rou
-synth-cuyo_rou floorplan-cuyo_rou place-cuyo_rou check-cuyo_rou report-cuyo_rou image-cuyo_rou: %-cuyo_rou:
+.PHONY: $(addsuffix -cuyo_rou,$(TOP_TARGETS))
+
+# Stages of the top, as floorplan-cuyo_rou or route-cuyo_rou
+$(addsuffix -cuyo_rou,$(TOP_TARGETS)): %-cuyo_rou:
 	+$(TOP_MAKE) $*

@@ -25,5 +25,7 @@ foreach inst [$block getInsts] {
     $inst setOrient R0
   }
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  puts "floorplan: [$inst getName] at $x $y [$inst getOrient]"
+  align_macro_pins $inst [expr {$table eq "issue" ? "ceil" : "floor"}] ceil
+  lassign [$inst getLocation] x y
+  puts "floorplan: [$inst getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]"
 }

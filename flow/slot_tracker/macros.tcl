@@ -29,5 +29,7 @@ foreach inst [$block getInsts] {
   }
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  puts "floorplan: [$inst getName] at $x $y $orient"
+  align_macro_pins $inst [expr {$row in {0 2} ? "ceil" : "floor"}] floor
+  lassign [$inst getLocation] x y
+  puts "floorplan: [$inst getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orient"
 }
