@@ -15,3 +15,16 @@ top-place-2,cuyo_rou,place,-204.0,-937.4,n/a,n/a,n/a,n/a,n/a,uncommitted
 top-place-3,cuyo_rou,place,101.1,0.0,20.1,0,n/a,788.6,5291,uncommitted
 top-place-4,cuyo_rou,place,76.7,0.0,20.7,0,n/a,787.6,5257,uncommitted
 grid-bank-m2-rails,epoch_bank,cts,33.8,0.0,10.1,0,,,,uncommitted
+top-place-5,cuyo_rou,place,83.3,0.0,n/a,n/a,n/a,n/a,n/a,uncommitted
+top-route-1,cuyo_rou,route,151.6,0.0,9.3,0,0,n/a,n/a,uncommitted
+top-final-1,cuyo_rou,final,74.7,0.0,10.7,0,0,863.9,6262,uncommitted
+eco-1,cuyo_rou,eco final (over 2% changed),115.6,0.0,10.9,0,0,n/a,6278,uncommitted
+eco-2,cuyo_rou,eco final (port buffer removed),75.4,0.0,12.0,0,0,n/a,6338,uncommitted
+eco-3,cuyo_rou,eco final,75.1,0.0,11.1,0,13,873.0,6342,uncommitted
+route-bank-pin-tracks,epoch_bank,route,38.9,0.0,13.0,0,0,4078,19027,uncommitted
+route-tracker-pin-tracks,slot_tracker,route (failed),n/a,n/a,n/a,0,565,n/a,n/a,uncommitted
+route-bank-m5-through-pins,epoch_bank,route (failed),n/a,n/a,n/a,0,1646,n/a,n/a,uncommitted
+route-macro-pin-access,epoch_bank,final,65.5,0.0,9.3,0,0,4085,19069,uncommitted
+route-macro-pin-access,slot_tracker,final,26.7,0.0,10.7,0,0,6259,28981,uncommitted
+signoff-bank-1,epoch_bank,signoff,68.0,0.0,8.1,0,0,4051,19069,uncommitted
+signoff-tracker-1,slot_tracker,signoff,28.7,0.0,9.3,0,0,6205,29685,uncommitted

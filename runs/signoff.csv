@@ -1,0 +1,35 @@
+name,figure,value
+epoch_bank,bench_cycles,3163
+epoch_bank,bench_release_latency_max,10
+epoch_bank,bench_stamps_in_per_kcycle,1000
+epoch_bank,bench_stamps_retired_per_kcycle,1000
+epoch_bank,bench_ticket_latency_max,8
+epoch_bank,cell_area_um2,2927.47
+epoch_bank,core_area_um2,8048.86
+epoch_bank,die_area_um2,8455
+epoch_bank,excepted_endpoints,0
+epoch_bank,exceptions,2
+epoch_bank,hold_slack_ns,0.008142
+epoch_bank,period_ns,1.14286
+epoch_bank,power_mw,19.9348
+epoch_bank,setup_slack_ns,0.06796
+epoch_bank,synth_cells,17585
+epoch_bank,timed_endpoints,17654
+epoch_bank,wire_length_um,106442
+slot_tracker,bench_cycles,3163
+slot_tracker,bench_release_latency_max,10
+slot_tracker,bench_stamps_in_per_kcycle,1000
+slot_tracker,bench_stamps_retired_per_kcycle,1000
+slot_tracker,bench_ticket_latency_max,8
+slot_tracker,cell_area_um2,3957.36
+slot_tracker,core_area_um2,11386
+slot_tracker,die_area_um2,11851.7
+slot_tracker,excepted_endpoints,0
+slot_tracker,exceptions,2
+slot_tracker,hold_slack_ns,0.009275
+slot_tracker,period_ns,1.14286
+slot_tracker,power_mw,25.5997
+slot_tracker,setup_slack_ns,0.028653
+slot_tracker,synth_cells,26079
+slot_tracker,timed_endpoints,17150
+slot_tracker,wire_length_um,218099
