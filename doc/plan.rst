@@ -829,33 +829,47 @@ add or move. The partitions' ports and budgets do not change.
 Sizing
 ------
 
-``WAITERS`` is the sizing parameter (planned 96, accepted 80 to 128). Set it
-after the first synthesis, within that range, to bring the whole design
-nearest to 112,000 cells. Each entry adds about 90 cells per bank, or 360 for
-the four banks, so a first synthesis between about 100,500 and 117,800 cells
-at 96 can be brought to the target (estimate).
+``WAITERS`` is the sizing parameter (planned 96, accepted 80 to 128). It was
+set after the first synthesis to bring the whole design nearest to 112,000
+cells. The first synthesis of each unit at 96 came out far below the plan's
+estimates, because the bank's logic besides its waiter array and the top's
+own logic are small, so ``WAITERS`` is 128, the largest accepted value. No
+logic was added to reach a size.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 18 22 16 16
 
    * - level
      - estimate at 96
      - first synthesis at 96
-     - at the chosen ``WAITERS``
+     - synthesis at 128
+     - placed at 128
    * - top, its own cells
      - 10,000
-     - not yet synthesized
-     - not yet synthesized
+     - 3,798
+     - 4,298
+     - 6,262
    * - ``epoch_bank``, each
      - 20,000
-     - not yet synthesized
-     - not yet synthesized
+     - 11,379
+     - 17,589
+     - 18,788
    * - ``slot_tracker``
      - 22,000
-     - not yet synthesized
-     - not yet synthesized
+     - 25,570
+     - 26,087
+     - 28,381
    * - whole design
      - 112,000
-     - not yet synthesized
-     - not yet synthesized
+     - 74,884
+     - 100,741
+     - 109,795
+
+The first synthesis at 96 was a trial of each unit on its own, at the slow
+corner with estimated wires. The synthesis at 128 is the flow's (run
+place-bank-waiters128 for the bank, place-tracker-final for the tracker), and
+the placed counts include taps, tie cells, buffers, the clock tree and, at
+the top, 189 spare cells (run top-final-1 for the top's routed count). The
+flat timing of the routed design reads 112,247 cells, with fill cells left
+out and the hold buffers of the final repair in.
