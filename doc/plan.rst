@@ -871,5 +871,5 @@ corner with estimated wires. The synthesis at 128 is the flow's (run
 place-bank-waiters128 for the bank, place-tracker-final for the tracker), and
 the placed counts include taps, tie cells, buffers, the clock tree and, at
 the top, 189 spare cells (run top-final-1 for the top's routed count). The
-flat timing of the routed design reads 112,247 cells, with fill cells left
-out and the hold buffers of the final repair in.
+partitions' counts are from the tree stage. The routed netlists of the whole
+design, read by the flat timing, hold 112,247 cell instances.
