@@ -70,7 +70,9 @@
       "+test=registers",
       "+test=core_reset",
       "+test=bus_reset",
-      "+test=random_start"
+      "+test=random_start",
+      "+test=slots",
+      "+test=free_pick"
     ]
   },
   "spec": "doc/plan.rst",

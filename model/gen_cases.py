@@ -139,6 +139,34 @@ def build_burst():
     return case
 
 
+def build_spacing():
+    case = Case("spacing")
+
+    # four quads at one index, 0 to 3 cycles apart
+    start = 1
+    for gap in range(4):
+        x, y = 0x2C0 + gap, 0x515
+        masks = (0xF, 0x5, 0xF, 0xA) if gap % 2 else (0xF, 0xF, 0xF, 0xF)
+        chain = []
+        edge = start
+        for mask in masks:
+            number, edge = case.stamp(edge, x, y, mask)
+            chain.append(number)
+            edge += gap + 1
+        edge = start + 30
+        for number in chain:
+            edge = case.retire(edge, number)
+            edge += RELEASE_LATENCY + RETIRE_MARGIN + 2
+        start = edge + 10
+
+    # a stamp without coverage retired in the first cycle after its ticket
+    for position in range(3):
+        number, edge = case.stamp(start, 0x6A0 + position, 0x0C4, 0x0)
+        case.retire(edge + TICKET_LATENCY, number, exact=True)
+        start += 20
+    return case
+
+
 def build_errors():
     case = Case("errors")
     x, y = 0x155, 0x2AA
@@ -202,7 +230,7 @@ def main():
     args = parser.parse_args()
 
     stale = []
-    for build in (build_order, build_burst, build_errors):
+    for build in (build_order, build_burst, build_spacing, build_errors):
         case = build()
         stimulus, expected, model = run(case)
         files = {

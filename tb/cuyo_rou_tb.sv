@@ -311,6 +311,7 @@ module cuyo_rou_tb;
   int total_errors;
   int release_count;
   int last_release_slot;
+  bit release_order_known;
   int worst_ticket_latency;
   int worst_release_latency;
   int window_start;
@@ -479,6 +480,7 @@ module cuyo_rou_tb;
     retire_open = 0;
     offer_valid = 0;
     last_release_slot = SLOTS - 1;
+    release_order_known = 0;
     expect_ctrl = 32'h3;
     expect_hash_key = 0;
     expect_hold_limit = 32'hFF;
@@ -782,6 +784,7 @@ module cuyo_rou_tb;
       fail($sformatf("release of slot %0d (stamp %0d) at edge %0d, not after its ticket and last wake",
                      slot, number, edge_number));
     end
+    check_release_order(edge_number, number, slot);
     latency = edge_number - stamp_release_after[number] - (release_count - stamp_ahead_base[number]);
     if (latency > worst_release_latency && !stamp_exempt[number]) begin
       worst_release_latency = latency;
@@ -793,6 +796,26 @@ module cuyo_rou_tb;
     release_count++;
     last_release_slot = int'(slot);
     start_shading(number, edge_number);
+  endfunction
+
+  // A slot is surely releasable once its release deadline has passed, so no
+  // such slot may lie between the last released slot and this one. The first
+  // release after a reset has no last slot to count from.
+  function automatic void check_release_order(int edge_number, int number, logic [8:0] slot);
+    int distance;
+    if (release_order_known) begin
+      distance = (int'(slot) - last_release_slot - 1 + 2 * SLOTS) % SLOTS;
+      foreach (release_pending[position]) begin
+        int other;
+        other = release_pending[position];
+        if (other != number && stamp_due[other] <= edge_number
+            && (int'(stamp_slot[other]) - last_release_slot - 1 + 2 * SLOTS) % SLOTS < distance) begin
+          fail($sformatf("slot %0d released at edge %0d ahead of slot %0d, against round-robin order from slot %0d",
+                         slot, edge_number, stamp_slot[other], last_release_slot));
+        end
+      end
+    end
+    release_order_known = 1;
   endfunction
 
   // releases that are overdue

@@ -439,6 +439,7 @@
     power_up(0);
     play_case("order");
     play_case("burst");
+    play_case("spacing");
     report_progress("cases done");
 
     shade_min = 0;
@@ -699,6 +700,67 @@
     drain();
     report_progress("hold ended by a new limit");
 
+    // limit 1: A, B and C at one index back to back, each ticketed after the retire before it
+    set_hold_limit(1);
+    retire_enable = 0;
+    anchor = stamp_count;
+    repeat (3) begin
+      stamp_plan.push_back({12'h135, 12'h246, 4'hF});
+    end
+    wait_cycles(40);
+    if (ticket_order.size() != 2) begin
+      fail($sformatf("%0d of B and C ticketed with A outstanding at hold limit 1", 2 - ticket_order.size()));
+    end
+    for (int step = 1; step < 3; step++) begin
+      retire_one(anchor + step - 1);
+      earlier = clk_edges;
+      while (stamp_ticket_edge[anchor + step] == NONE && clk_edges - earlier < 100) begin
+        tick();
+      end
+      if (stamp_ticket_edge[anchor + step] <= last_retire_edge[0][stamp_index[anchor]]) begin
+        fail($sformatf("stamp %0d ticketed at edge %0d, not after the retire before it at edge %0d",
+                       anchor + step, stamp_ticket_edge[anchor + step], last_retire_edge[0][stamp_index[anchor]]));
+      end
+      if (step == 1) begin
+        wait_cycles(20);
+        if (stamp_ticket_edge[anchor + 2] != NONE) begin
+          fail("C ticketed while B was outstanding at hold limit 1");
+        end
+      end
+    end
+    retire_one(anchor + 2);
+    retire_enable = 1;
+    drain();
+    report_progress("A, B and C at hold limit 1 done");
+
+    // bank 0 holds a quad while the other banks go on, until bank 0's credits are gone
+    retire_enable = 0;
+    location_cursor = 1024;
+    anchor = stamp_count;
+    stamp_plan.push_back({12'h136, 12'h247, 4'hF});
+    settle();
+    stamp_plan.push_back({12'h136, 12'h247, 4'h1});
+    repeat (24) begin
+      stamp_plan.push_back({fresh_location(), 4'hE});
+    end
+    wait_cycles(60);
+    if (ticket_order.size() != stamp_count - anchor - 1) begin
+      fail($sformatf("%0d tickets came out behind the quad held in bank 0",
+                     stamp_count - anchor - 1 - ticket_order.size()));
+    end
+    if (stamp_plan.size() == 0) begin
+      fail("every stamp taken while bank 0 held a quad");
+    end
+    raster_hold = 1;
+    wait_cycles(4);
+    check_register(REG_STATUS, expected_status() | 32'h8, "STATUS while bank 0 holds a quad");
+    raster_hold = 0;
+    report_progress($sformatf("%0d stamps taken behind the quad held in bank 0", stamp_count - anchor - 1));
+    retire_one(anchor);
+    retire_enable = 1;
+    drain();
+    report_progress("bank 0 held alone done");
+
     // hot spots at limits 1, 2 and 3
     for (int limit = 1; limit <= 3; limit++) begin
       set_hold_limit(limit);
@@ -886,6 +948,9 @@
     drain();
     check_quiet_registers();
     report_progress("hash key change done");
+
+    key_against_first_stamp();
+    check_quiet_registers();
 
     // register reads beside traffic
     set_hot(6);
@@ -1190,6 +1255,398 @@
   endtask
 
   // ---------------------------------------------------------------------
+  // slots: every slot and waiter entry in use, held in place by live slots
+
+  int location_cursor;
+
+  function automatic void shuffle(ref int numbers [$]);
+    for (int position = numbers.size() - 1; position > 0; position--) begin
+      int other;
+      int value;
+      other = random_range(0, position);
+      value = numbers[position];
+      numbers[position] = numbers[other];
+      numbers[other] = value;
+    end
+  endfunction
+
+  // a location whose index has no quad outstanding in any bank
+  function automatic logic [23:0] fresh_location();
+    logic [11:0] x;
+    logic [11:0] y;
+    logic [10:0] index;
+    for (int attempt = 0; attempt < INDICES; attempt++) begin
+      index = 11'(location_cursor);
+      location_cursor = (location_cursor + 1) % INDICES;
+      if (outstanding[0][index] == 0 && outstanding[1][index] == 0
+          && outstanding[2][index] == 0 && outstanding[3][index] == 0) begin
+        y = 12'(random_word());
+        x[11] = 1'(random_word());
+        x[10:0] = index ^ {y[4:0], y[10:5]} ^ {x[11], y[11], 9'b0};
+        return {x, y};
+      end
+    end
+    fail("bench: no index without quads outstanding");
+    return '0;
+  endfunction
+
+  // retire a stamp ahead of the shading order
+  function automatic void inject_retire(int number);
+    for (int position = 0; position < shading.size(); position++) begin
+      if (shading[position] == number) begin
+        shading.delete(position);
+        shading_done.delete(position);
+        break;
+      end
+    end
+    inject_kind.push_back(KIND_LEGAL);
+    inject_stamp.push_back(number);
+    inject_slot.push_back(9'd0);
+  endfunction
+
+  // retire each stamp of the list, in its order, once it may run
+  task automatic retire_stamps(int numbers [$], int max_gap);
+    int start;
+    start = clk_edges;
+    while (numbers.size() > 0) begin
+      int position;
+      position = NONE;
+      foreach (numbers[candidate]) begin
+        if (position == NONE && stamp_state[numbers[candidate]] == RUNNABLE) begin
+          position = candidate;
+        end
+      end
+      if (position == NONE) begin
+        tick();
+        if (clk_edges - start > 3000) begin
+          fail($sformatf("%0d stamps never became runnable for their retire", numbers.size()));
+          return;
+        end
+        continue;
+      end
+      inject_retire(numbers[position]);
+      numbers.delete(position);
+      if (max_gap > 0) begin
+        wait_cycles(random_range(0, max_gap));
+      end
+    end
+    while (inject_kind.size() > 0) begin
+      tick();
+    end
+    wait_cycles(2);
+  endtask
+
+  task automatic retire_one(int number);
+    int numbers [$];
+    numbers.push_back(number);
+    retire_stamps(numbers, 0);
+  endtask
+
+  // every planned stamp taken and ticketed
+  task automatic wait_tickets(string what);
+    int start;
+    start = clk_edges;
+    while (offer_valid || stamp_plan.size() > 0 || ticket_order.size() > 0) begin
+      tick();
+      if (clk_edges - start > 2500) begin
+        fail($sformatf("%s: %0d stamps not taken with %0d slots live", what,
+                       stamp_plan.size() + offer_valid, live_count));
+        stamp_plan.delete();
+        return;
+      end
+    end
+  endtask
+
+  task automatic add_ready_stamps(int count, string what);
+    for (int stamp = 0; stamp < count; stamp++) begin
+      stamp_plan.push_back({fresh_location(), 4'hF});
+    end
+    wait_tickets(what);
+  endtask
+
+  // live stamps by slot, optionally within one row of 128 slots
+  function automatic void live_stamps(ref int numbers [$], input int skip_row);
+    numbers.delete();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_owner[slot] != NONE && slot / 128 != skip_row) begin
+        numbers.push_back(slot_owner[slot]);
+      end
+    end
+  endfunction
+
+  // One row of slots is freed and taken by stamps that wait in every bank,
+  // behind anchors in the other rows. Every bank's waiters are then full.
+  task automatic fill_row_with_waiters(int row);
+    int freed [$];
+    int anchors [$];
+    int waiters [$];
+    int first;
+    for (int slot = 128 * row; slot < 128 * (row + 1); slot++) begin
+      freed.push_back(slot_owner[slot]);
+    end
+    shuffle(freed);
+    retire_stamps(freed, 0);
+
+    live_stamps(anchors, row);
+    shuffle(anchors);
+    anchors = anchors[0:WAITERS-1];
+    first = stamp_count;
+    foreach (anchors[position]) begin
+      stamp_plan.push_back({stamp_x[anchors[position]], stamp_y[anchors[position]], 4'hF});
+      waiters.push_back(first + position);
+    end
+    wait_tickets($sformatf("waiters in row %0d", row));
+    for (int position = 0; position < waiters.size(); position++) begin
+      if (stamp_slot[waiters[position]] / 128 != row) begin
+        fail($sformatf("waiter took slot %0d while only row %0d was free", stamp_slot[waiters[position]], row));
+        break;
+      end
+    end
+    wait_cycles(4);
+    check_register(REG_WAITERS, expected_waiters(), $sformatf("WAITERS with row %0d waiting", row));
+
+    // wake them in a random order, with gaps, then retire them
+    retire_stamps(anchors, 3);
+    shuffle(waiters);
+    retire_stamps(waiters, 0);
+    add_ready_stamps(SLOTS - live_count, "refill");
+    report_progress($sformatf("row %0d waited in every bank", row));
+  endtask
+
+  // Slots freed in one of three patterns are taken by four single-quad
+  // stamps behind each of 32 anchors, and the anchors retire back to back,
+  // so up to four slots become releasable in each cycle.
+  task automatic release_burst(int style);
+    int live [$];
+    int freed [$];
+    int anchors [$];
+    int waiters [$];
+    int first;
+    int start;
+    live_stamps(live, NONE);
+    if (style == 0) begin
+      shuffle(live);
+      freed = live[0:127];
+      anchors = live[128:159];
+    end else begin
+      foreach (live[position]) begin
+        int slot;
+        slot = stamp_slot[live[position]];
+        if (style == 1 ? (slot / 32) % 4 == 1 : slot % 4 == 3) begin
+          freed.push_back(live[position]);
+        end else begin
+          anchors.push_back(live[position]);
+        end
+      end
+      shuffle(anchors);
+      anchors = anchors[0:31];
+    end
+    shuffle(freed);
+    retire_stamps(freed, 0);
+
+    first = stamp_count;
+    foreach (anchors[position]) begin
+      for (int quad = 0; quad < 4; quad++) begin
+        stamp_plan.push_back({stamp_x[anchors[position]], stamp_y[anchors[position]],
+                              4'(1 << ((quad + position) % 4))});
+        waiters.push_back(first + 4 * position + quad);
+      end
+    end
+    wait_tickets($sformatf("release burst %0d", style));
+
+    shuffle(anchors);
+    start = release_count;
+    retire_stamps(anchors, 0);
+    retire_stamps(waiters, 0);
+    report_progress($sformatf("release burst %0d, %0d releases", style, release_count - start));
+    add_ready_stamps(SLOTS - live_count, "refill");
+  endtask
+
+  // Four single-quad stamps behind each of 32 anchors fill one row of slots.
+  // The design hands out the lowest free slot first, so over four rotations
+  // every slot of the row holds a stamp that waits in each bank alone. No
+  // check depends on that order.
+  task automatic single_quads_in_row(int row, int rotation);
+    int freed [$];
+    int anchors [$];
+    int waiters [$];
+    int first;
+    for (int slot = 128 * row; slot < 128 * (row + 1); slot++) begin
+      freed.push_back(slot_owner[slot]);
+    end
+    retire_stamps(freed, 0);
+
+    live_stamps(anchors, row);
+    shuffle(anchors);
+    anchors = anchors[0:31];
+    first = stamp_count;
+    for (int waiter = 0; waiter < 128; waiter++) begin
+      stamp_plan.push_back({stamp_x[anchors[waiter / 4]], stamp_y[anchors[waiter / 4]],
+                            4'(1 << ((waiter + rotation) % 4))});
+      waiters.push_back(first + waiter);
+    end
+    wait_tickets($sformatf("single quads in row %0d", row));
+
+    shuffle(anchors);
+    retire_stamps(anchors, 1);
+    retire_stamps(waiters, 0);
+    add_ready_stamps(SLOTS - live_count, "refill");
+  endtask
+
+  // every index once more, to show that each retire wrote its own counts
+  task automatic revisit_indices();
+    retire_enable = 1;
+    drain();
+    location_cursor = 0;
+    for (int index = 0; index < INDICES; index++) begin
+      stamp_plan.push_back({fresh_location(), 4'hF});
+    end
+    drain();
+    report_progress("every index revisited");
+  endtask
+
+  task automatic run_slots();
+    power_up(0);
+    shade_min = 0;
+    shade_max = 0;
+    retire_enable = 0;
+    location_cursor = random_range(0, INDICES - 1);
+    add_ready_stamps(SLOTS, "fill");
+    report_progress("every slot live");
+
+    for (int row = 0; row < 4; row++) begin
+      fill_row_with_waiters(row);
+    end
+    for (int style = 0; style < 3; style++) begin
+      release_burst(style);
+    end
+    for (int rotation = 0; rotation < 4; rotation++) begin
+      for (int row = 0; row < 4; row++) begin
+        single_quads_in_row(row, rotation);
+      end
+      report_progress($sformatf("single quads at rotation %0d", rotation));
+    end
+    revisit_indices();
+    check_quiet_registers();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // free-slot pick: single free slots, and free slots in strided patterns
+
+  task automatic run_free_pick();
+    int order [$];
+    int taken [$];
+    int expected [$];
+    int strides [5] = '{2, 3, 5, 9, 17};
+    power_up(0);
+    shade_min = 0;
+    shade_max = 0;
+    retire_enable = 0;
+    location_cursor = random_range(0, INDICES - 1);
+    add_ready_stamps(SLOTS, "fill");
+    report_progress("every slot live");
+
+    // each slot alone is freed, taken, and retired before its ticket
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      order.push_back(slot);
+    end
+    shuffle(order);
+    foreach (order[position]) begin
+      int first;
+      int start;
+      first = stamp_count;
+      stamp_plan.push_back({fresh_location(), 4'hF});
+      inject_retire(slot_owner[order[position]]);
+      start = clk_edges;
+      while (stamp_count == first) begin
+        tick();
+        if (clk_edges - start > 200) begin
+          fail($sformatf("no stamp taken after slot %0d, the only free slot, was retired", order[position]));
+          return;
+        end
+      end
+      wait_cycles(2);
+      inject_kind.push_back(KIND_NOT_TICKETED);
+      inject_stamp.push_back(NONE);
+      inject_slot.push_back(9'(order[position]));
+      taken.push_back(first);
+      expected.push_back(order[position]);
+    end
+    wait_tickets("single free slots");
+    foreach (taken[position]) begin
+      if (stamp_slot[taken[position]] != 9'(expected[position])) begin
+        fail($sformatf("stamp took slot %0d while only slot %0d was free",
+                       stamp_slot[taken[position]], expected[position]));
+      end
+    end
+    check_register(REG_ERROR_COUNT, 32'(expect_error_count), "ERROR_COUNT after a retire of every slot before its ticket");
+    report_progress("every slot retired before its ticket");
+
+    // Four slots are freed first and fill the hub's free-slot queue, so the
+    // pattern after them stays in the tracker's free set as a whole.
+    foreach (strides[choice]) begin
+      for (int offset = 0; offset < strides[choice]; offset++) begin
+        int live [$];
+        int fillers [$];
+        int pattern [$];
+        live_stamps(live, NONE);
+        shuffle(live);
+        foreach (live[position]) begin
+          int slot;
+          slot = stamp_slot[live[position]];
+          if (slot % 32 >= offset && (slot % 32 - offset) % strides[choice] == 0) begin
+            pattern.push_back(live[position]);
+          end else if (fillers.size() < 4) begin
+            fillers.push_back(live[position]);
+          end
+        end
+        retire_stamps(fillers, 0);
+        wait_cycles(6);
+        retire_stamps(pattern, 0);
+        wait_cycles(6);
+        add_ready_stamps(pattern.size() + fillers.size(),
+                         $sformatf("free slots at stride %0d from offset %0d", strides[choice], offset));
+      end
+      report_progress($sformatf("free slots at stride %0d", strides[choice]));
+    end
+    revisit_indices();
+    check_quiet_registers();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // hash key written as the first stamp after an idle spell goes in
+
+  // Stamps at one location follow the write by a swept delay. The key may
+  // be applied before the first of them or after the last has retired, never
+  // in between, so each stamp waits for the one before it.
+  task automatic key_against_first_stamp();
+    logic [23:0] location;
+    location = {12'h3C7, 12'h1A9};
+    retire_enable = 0;
+    for (int delay = 0; delay < 4 * access_cycles + 8; delay++) begin
+      logic [31:0] key;
+      key = expect_hash_key == 0 ? 32'(11'h5A3 ^ 11'(delay)) : 32'h0;
+      fork
+        write_register(REG_HASH_KEY, key);
+        begin
+          wait_cycles(delay);
+          for (int stamp = 0; stamp < 4; stamp++) begin
+            stamp_plan.push_back({location, 4'hF});
+          end
+        end
+      join
+      wait_cycles(30);
+      retire_enable = 1;
+      drain();
+      retire_enable = 0;
+    end
+    retire_enable = 1;
+    write_register(REG_HASH_KEY, 32'h0);
+    drain();
+    report_progress("hash key against the first stamp done");
+  endtask
+
+  // ---------------------------------------------------------------------
   // run selection
 
   always @(posedge clk) begin
@@ -1217,6 +1674,8 @@
       "core_reset": run_core_reset();
       "bus_reset": run_bus_reset();
       "random_start": run_random_start();
+      "slots": run_slots();
+      "free_pick": run_free_pick();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     if (holds_predicted > 0 && test_name != "hold") begin
