@@ -18,12 +18,15 @@ check-floorplan:
 	    --settings flow/common/platform.mk flow/$$level/config.mk || status=1; \
 	done; exit $$status
 
-# SLVT share, the L and its channels, and the IR split from sign-off's reports
+# SLVT share, the L and its channels, and the IR split: the partitions' drops
+# from sign-off's reports, the top's from its own IR run (make ir-cuyo_rou)
 check-targets:
+	+$(MAKE) --no-print-directory ir-cuyo_rou IR_PARTITION_REPORTS="$(SIGNOFF_OUT)/epoch_bank/report.json \
+	  $(SIGNOFF_OUT)/slot_tracker/report.json"
 	python3 scripts/check_targets.py slvt $(foreach level,$(FLOORPLAN_LEVELS),$(call FINAL_DEF,$(level)))
 	python3 scripts/check_targets.py top $(call FINAL_DEF,cuyo_rou) --lef $(KIT_LEFS) \
 	  build/epoch_bank/results/epoch_bank.lef build/slot_tracker/results/slot_tracker.lef
-	python3 scripts/check_targets.py ir $(SIGNOFF_OUT)/cuyo_rou/report.json \
+	python3 scripts/check_targets.py ir build/cuyo_rou/reports/ir_summary.txt \
 	  $(SIGNOFF_OUT)/epoch_bank/report.json $(SIGNOFF_OUT)/slot_tracker/report.json
 
 # Insertion delay at SS over the whole hierarchy, from sign-off's netlists and parasitics

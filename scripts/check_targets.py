@@ -167,6 +167,17 @@ def check_top(report, def_path, lefs, blocks):
 
 # Drop of each rail, shared between the levels
 def drops(path):
+    # The top's own IR summary (make ir-cuyo_rou) holds a line a rail: drop NET PERCENT MV PLACE
+    if Path(path).suffix == ".txt":
+        found = {}
+        for line in Path(path).read_text().splitlines():
+            fields = line.split()
+            if len(fields) < 4 or fields[0] != "drop":
+                raise CheckError(f"{path}: unread line '{line}'")
+            found[fields[1]] = float(fields[2])
+        if not found:
+            raise CheckError(f"{path} holds no ir drop per rail")
+        return "cuyo_rou", found
     data = json.loads(Path(path).read_text())
     items = data.get("checks", {}).get("ir", {}).get("items", [])
     found = {}
@@ -212,6 +223,8 @@ SELFTESTS = [
                                      ["epoch_bank", "slot_tracker"]),
      ["channel/u_bank1/u_bank2"]),
     ("ir", lambda report: check_ir(report, CASES / "ir_top.json", [CASES / "ir_bank.json"]),
+     ["ir/cuyo_rou/VDD", "ir/total/VDD"]),
+    ("ir-own", lambda report: check_ir(report, CASES / "ir_top_own.txt", [CASES / "ir_bank.json"]),
      ["ir/cuyo_rou/VDD", "ir/total/VDD"]),
 ]
 

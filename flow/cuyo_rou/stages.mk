@@ -22,7 +22,7 @@ LEVEL_DIR := $(FLOW_DIR)/$(LEVEL)
 FLOORPLAN_DB := $(RESULTS_DIR)/2_floorplan.odb
 PLACE_DB := $(RESULTS_DIR)/3_place.odb
 
-.PHONY: synth floorplan place cts groute route fill final gds check report image FORCE
+.PHONY: synth floorplan place cts groute route fill final gds ir check report image FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -124,6 +124,18 @@ $(FINAL_GDS): $(WORK_DIR)/6_gds.key
 	$(KLAYOUT_PYTHON) $(LEVEL_DIR)/gds.py --def $(RESULTS_DIR)/6_final.def --top $(DESIGN_NAME) \
 	  --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cells $(GDS_FILES) \
 	  --blocks $(PARTITION_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(LOG_DIR)/6_gds.log
+
+# Static IR drop of the top's own grid, with each partition copy drawing the
+# power of its own whole sign-off run, since sign-off's ir check can't run at
+# the top (signoff/pending)
+IR_DB ?= $(FINAL_DB)
+IR_SPEF ?= $(RESULTS_DIR)/6_final.spef
+IR_PARTITION_REPORTS ?= $(foreach part,$(PARTITIONS),build/signoff/$(part)/report.json)
+ir: $(IR_DB)
+	@echo "IR drop of $(LEVEL)"
+	IR_DB=$(IR_DB) IR_SPEF=$(IR_SPEF) IR_SUPPLY_V=0.7 IR_INPUT_ACTIVITY=0.2 \
+	  IR_PARTITION_MW="$$(python3 scripts/partition_power.py $(IR_PARTITION_REPORTS))" \
+	  $(RUN_PNR) $(LEVEL_DIR)/ir.tcl 2>&1 | tee $(LOG_DIR)/7_ir.log
 
 # Checks of the placed top: constraints in every mode, partitions, supplies
 export MACRO_ORIENTATIONS := R0 MY

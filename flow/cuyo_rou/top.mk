@@ -2,7 +2,7 @@
 
 TOP_MAKE = $(MAKE) --no-print-directory -f flow/cuyo_rou/stages.mk
 
-TOP_TARGETS := synth floorplan place cts groute route fill final gds check report image
+TOP_TARGETS := synth floorplan place cts groute route fill final gds ir check report image
 
 .PHONY: $(addsuffix -cuyo_rou,$(TOP_TARGETS))
 
