@@ -8,6 +8,11 @@
 # 10.8 um meets every second M6 pin pair of a partition, and gives 26 VDD
 # straps across the south arm, about 7 mA each for the block's estimated
 # 190 mA. The M7 width of 0.544 um is the widest of the layer's width table.
+#
+# M2 rails double the M1 rails, as in the partitions, and the straps land on
+# them. Stacked straight from M1, each M5 crossing left V1 cuts whose M2 pad
+# ends 2 nm past the cut, and signal vias on the next track then broke the
+# 30 nm corner spacing of V1.S.3 (72 places in the top's own rows).
 
 # Supply nets
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -18,10 +23,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.600 -pitch 5.400 -offset 1.200
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.672 -pitch 5.400 -offset 1.350
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.800 -offset 2.000
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
