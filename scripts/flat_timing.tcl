@@ -73,7 +73,15 @@ foreach line [split $annotation "\n"] {
     set section partial
   } elseif {[regexp {^ (\S+)$} $line -> name]} {
     if {$section eq "bare"} {
-      set pin [get_pins $name]
+      # A driver may be a top port, such as an unread address bit
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set port [get_ports -quiet $name]
+        if {$port eq ""} {
+          error "unannotated driver $name is neither a pin nor a port"
+        }
+        set pin [sta::get_port_pin $port]
+      }
       set loads 0
       set net [$pin net]
       if {$net ne "NULL"} {
