@@ -65,5 +65,14 @@ $(ECO_GDS): $(WORK_DIR)/gds.key
 	  --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cells $(GDS_FILES) \
 	  --blocks $(PARTITION_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(LOG_DIR)/gds.log
 
+# Static IR drop of the ECO's grid, by the top's own script
+IR_PARTITION_REPORTS ?= $(foreach part,$(PARTITIONS),build/signoff/$(part)/report.json)
+.PHONY: ir
+ir: $(ECO_DB)
+	@echo "IR drop of the $(LEVEL) ECO"
+	IR_DB=$(ECO_DB) IR_SPEF=$(RESULTS_DIR)/6_final.spef IR_SUPPLY_V=0.7 IR_INPUT_ACTIVITY=0.2 \
+	  IR_PARTITION_MW="$$(python3 scripts/partition_power.py $(IR_PARTITION_REPORTS))" \
+	  $(RUN_PNR) $(FLOW_DIR)/$(LEVEL)/ir.tcl 2>&1 | tee $(LOG_DIR)/ir.log
+
 # Equivalence of the ECO netlist with the base netlist
 include tools/eco.mk
