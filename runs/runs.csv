@@ -28,3 +28,4 @@ route-macro-pin-access,epoch_bank,final,65.5,0.0,9.3,0,0,4085,19069,uncommitted
 route-macro-pin-access,slot_tracker,final,26.7,0.0,10.7,0,0,6259,28981,uncommitted
 signoff-bank-1,epoch_bank,signoff,68.0,0.0,8.1,0,0,4051,19069,uncommitted
 signoff-tracker-1,slot_tracker,signoff,28.7,0.0,9.3,0,0,6205,29685,uncommitted
+top-rails-1,cuyo_rou,final,104.3,0.0,11.9,0,0,46625,6290,d803b00
