@@ -61,7 +61,8 @@
       "+test=bus_reset",
       "+test=random_start",
       "+test=slots",
-      "+test=free_pick"
+      "+test=free_pick",
+      "+test=waiters"
     ]
   },
   "spec": "doc/plan.rst",

@@ -129,8 +129,9 @@
   // ---------------------------------------------------------------------
   // resets
 
-  // rst_n low for its minimum: 16 clk edges and 4 s_axi_aclk edges
-  task automatic core_reset(input bit keep_offering, input bit junk);
+  // rst_n low for its minimum, 16 clk edges and 4 s_axi_aclk edges, or
+  // for some clk edges more
+  task automatic core_reset(input bit keep_offering, input bit junk, input int extra_cycles = 0);
     int aclk_start;
     #(clk_period * (0.1 + 0.8 * real'(random_range(0, 99)) / 100.0));
     offer_in_reset = keep_offering;
@@ -143,7 +144,7 @@
     rst_n = 1'b0;
     core_fall_time = $realtime;
     aclk_start = aclk_edges;
-    repeat (CORE_RESET_CLK) begin
+    repeat (CORE_RESET_CLK + extra_cycles) begin
       @(posedge clk);
     end
     while (aclk_edges - aclk_start < CORE_RESET_ACLK) begin
@@ -1024,6 +1025,43 @@
     expect_hold_limit = data;
   endtask
 
+  // One retire wakes a quad in every bank, with 80 other slots live, and the
+  // core reset falls the given number of edges after its transfer. No
+  // release may follow the reset, and the location must be ready once the
+  // tables are clear.
+  task automatic core_reset_behind_retire(int offset, int extra_cycles);
+    int anchor;
+    int first;
+    logic [23:0] location;
+    retire_enable = 0;
+    add_ready_stamps(80, "slots live before a reset behind a retire");
+    location = fresh_location();
+    anchor = stamp_count;
+    stamp_plan.push_back({location, 4'hF});
+    for (int quad = 0; quad < 4; quad++) begin
+      stamp_plan.push_back({location, 4'(1 << quad)});
+    end
+    settle();
+
+    // send the retire and reset behind it
+    inject_retire(anchor);
+    while (inject_kind.size() > 0) begin
+      tick();
+    end
+    wait_cycles(offset);
+    core_reset(0, 0, extra_cycles);
+    wait_core_ready();
+
+    // check the location after the clear
+    first = stamp_count;
+    stamp_plan.push_back({location, 4'hF});
+    retire_enable = 1;
+    drain();
+    if (stamp_count != first + 1 || stamp_ready[first] != 4'hF) begin
+      fail($sformatf("location of a reset behind a retire %0d edges in not ready after the reset", offset));
+    end
+  endtask
+
   task automatic run_core_reset();
     int first;
     int remembered;
@@ -1105,6 +1143,14 @@
       drain();
     end
     report_progress("core resets across register accesses done");
+
+    // at each edge of a retire's path to its releases, at two reset lengths
+    for (int extra_cycles = 0; extra_cycles < 2; extra_cycles++) begin
+      for (int offset = 0; offset < 14; offset++) begin
+        core_reset_behind_retire(offset, extra_cycles);
+      end
+    end
+    report_progress("core resets behind a retire done");
     check_quiet_registers();
   endtask
 
@@ -1270,14 +1316,18 @@
     end
   endfunction
 
-  // a location whose index has no quad outstanding in any bank
-  function automatic logic [23:0] fresh_location();
+  // a location whose index has no quad outstanding in any bank, and
+  // optionally a given value in one index bit
+  function automatic logic [23:0] fresh_location(int index_bit = NONE, bit index_value = 0);
     logic [11:0] x;
     logic [11:0] y;
     logic [10:0] index;
     for (int attempt = 0; attempt < INDICES; attempt++) begin
       index = 11'(location_cursor);
       location_cursor = (location_cursor + 1) % INDICES;
+      if (index_bit != NONE && index[index_bit] != index_value) begin
+        continue;
+      end
       if (outstanding[0][index] == 0 && outstanding[1][index] == 0
           && outstanding[2][index] == 0 && outstanding[3][index] == 0) begin
         y = 12'(random_word());
@@ -1531,6 +1581,158 @@
   endtask
 
   // ---------------------------------------------------------------------
+  // waiters: every waiter entry holds each value of each slot and index bit,
+  // and each entry is once the last one filled
+
+  // Only slots with one value in a slot bit are free when 128 stamps wait in
+  // every bank, behind anchors whose indices have one value in an index bit,
+  // so every waiter entry holds a slot and an index with those values.
+  task automatic fill_waiters_by_pattern(int slot_bit, bit slot_value, int index_bit, bit index_value);
+    int live [$];
+    int spare [$];
+    int matching [$];
+    int anchors [$];
+    int waiters [$];
+    int first;
+    string what;
+    what = $sformatf("slot bit %0d at %0d and index bit %0d at %0d", slot_bit, slot_value, index_bit, index_value);
+
+    // split the live stamps by the slot bit
+    live_stamps(live, NONE);
+    shuffle(live);
+    foreach (live[position]) begin
+      if (stamp_slot[live[position]][slot_bit] == slot_value && matching.size() < WAITERS) begin
+        matching.push_back(live[position]);
+      end else if (stamp_slot[live[position]][slot_bit] != slot_value && spare.size() < WAITERS) begin
+        spare.push_back(live[position]);
+      end
+    end
+
+    // place the anchors in the spare slots
+    retire_stamps(spare, 0);
+    first = stamp_count;
+    for (int anchor = 0; anchor < WAITERS; anchor++) begin
+      stamp_plan.push_back({fresh_location(index_bit, index_value), 4'hF});
+      anchors.push_back(first + anchor);
+    end
+    wait_tickets({"anchors with ", what});
+
+    // place the waiters in the matching slots
+    retire_stamps(matching, 0);
+    first = stamp_count;
+    foreach (anchors[position]) begin
+      stamp_plan.push_back({stamp_x[anchors[position]], stamp_y[anchors[position]], 4'hF});
+      waiters.push_back(first + position);
+    end
+    wait_tickets({"waiters with ", what});
+    foreach (waiters[position]) begin
+      if (stamp_slot[waiters[position]][slot_bit] != slot_value) begin
+        fail($sformatf("waiter took slot %0d while only slots with bit %0d at %0d were free",
+                       stamp_slot[waiters[position]], slot_bit, slot_value));
+        break;
+      end
+    end
+    wait_cycles(4);
+    if (expected_waiters() != {4{8'(WAITERS)}}) begin
+      fail($sformatf("bench: waiters %08h with %s, expected every entry in use", expected_waiters(), what));
+    end
+    check_register(REG_WAITERS, expected_waiters(), {"WAITERS with ", what});
+
+    // wake them in a random order, with gaps, then retire them
+    shuffle(anchors);
+    retire_stamps(anchors, 3);
+    shuffle(waiters);
+    retire_stamps(waiters, 0);
+    add_ready_stamps(SLOTS - live_count, "refill");
+  endtask
+
+  // Every bank's waiters are full. Each waiter in turn is woken, and a new
+  // stamp behind it takes its entry at once, so every entry is once the
+  // last one filled. Eight idle cycles follow each refill, with noise on the
+  // raster pins, because a full array must keep its entries while the
+  // pipeline carries no quad.
+  task automatic rotate_full_waiters();
+    int live [$];
+    int freed [$];
+    int anchors [$];
+    int waiters [$];
+    int followers [$];
+    int order [$];
+    int first;
+
+    // fill every waiter entry
+    live_stamps(live, NONE);
+    shuffle(live);
+    freed = live[0:WAITERS-1];
+    anchors = live[WAITERS:2*WAITERS-1];
+    retire_stamps(freed, 0);
+    first = stamp_count;
+    foreach (anchors[position]) begin
+      stamp_plan.push_back({stamp_x[anchors[position]], stamp_y[anchors[position]], 4'hF});
+      waiters.push_back(first + position);
+      order.push_back(position);
+    end
+    wait_tickets("every waiter entry in use");
+    wait_cycles(4);
+    check_register(REG_WAITERS, expected_waiters(), "WAITERS with every entry in use");
+
+    // free one entry at a time and fill it again
+    shuffle(order);
+    foreach (order[step]) begin
+      int position;
+      int start;
+      position = order[step];
+      retire_one(anchors[position]);
+      start = clk_edges;
+      while (stamp_state[waiters[position]] != RUNNABLE) begin
+        tick();
+        if (clk_edges - start > 100) begin
+          fail($sformatf("stamp %0d not released after the retire of the stamp it waits for", waiters[position]));
+          return;
+        end
+      end
+      followers.push_back(stamp_count);
+      stamp_plan.push_back({stamp_x[waiters[position]], stamp_y[waiters[position]], 4'hF});
+      wait_tickets("stamp behind a woken waiter");
+      wait_cycles(8);
+    end
+    if (expected_waiters() != {4{8'(WAITERS)}}) begin
+      fail($sformatf("bench: waiters %08h after the rotation, expected every entry in use", expected_waiters()));
+    end
+    check_register(REG_WAITERS, expected_waiters(), "WAITERS after each entry was filled last");
+
+    // wake the new stamps, then retire them
+    shuffle(waiters);
+    retire_stamps(waiters, 0);
+    retire_stamps(followers, 0);
+    add_ready_stamps(SLOTS - live_count, "refill");
+  endtask
+
+  task automatic run_waiters();
+    power_up(0);
+    shade_min = 0;
+    shade_max = 0;
+    retire_enable = 0;
+    location_cursor = random_range(0, INDICES - 1);
+    add_ready_stamps(SLOTS, "fill");
+    report_progress("every slot live");
+
+    for (int index_bit = 0; index_bit < INDEX_BITS; index_bit++) begin
+      for (int value = 0; value < 2; value++) begin
+        fill_waiters_by_pattern(index_bit % $clog2(SLOTS), 1'(value), index_bit, 1'(value));
+      end
+      report_progress($sformatf("waiters with index bit %0d and slot bit %0d at each value",
+                                index_bit, index_bit % $clog2(SLOTS)));
+    end
+    rotate_full_waiters();
+    report_progress("each waiter entry filled last once");
+
+    retire_enable = 1;
+    drain();
+    check_quiet_registers();
+  endtask
+
+  // ---------------------------------------------------------------------
   // free-slot pick: single free slots, and free slots in strided patterns
 
   task automatic run_free_pick();
@@ -1676,6 +1878,7 @@
       "random_start": run_random_start();
       "slots": run_slots();
       "free_pick": run_free_pick();
+      "waiters": run_waiters();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     if (holds_predicted > 0 && test_name != "hold") begin
