@@ -447,24 +447,36 @@ is trimmed to 54% from the first synthesis.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 16 16 24 24
 
    * - level
-     - cell area from synthesis (um2)
-     - core at the target (um2)
+     - cells
+     - utilization
      - outline (um)
+     - area (um2)
    * - ``epoch_bank``
-     - not yet synthesized
-     - 7,330 (estimate)
-     - 66 by 112 (estimate)
+     - 17,585
+     - 50.8%
+     - 70.848 by 119.340
+     - 8,455
    * - ``slot_tracker``
-     - not yet synthesized
-     - 9,950 (estimate)
-     - 100 by 104 (estimate)
+     - 26,079
+     - 55.0%
+     - 106.542 by 111.240
+     - 11,852
    * - ``cuyo_rou``
-     - not yet synthesized
-     -
-     - 276 by 240 (estimate)
+     - 4,293
+     - 65.2%
+     - 297.648 by 244.080, notch 156.492 by 110.700
+     - 55,326 (L)
+
+Cells are those of the first synthesis at ``WAITERS`` = 128. Utilization
+counts cells, taps and macros over the routed core, and for the top the
+partitions count as macros. The figures come from the whole sign-off runs of
+the partitions and from the top's run after its grid gained M2 rails
+(top-rails-1). The outlines add a core margin of 1.08 um to the cores that
+the targets give, and the L follows from them and from the 11.88 um
+channels.
 
 Macros
 ~~~~~~
@@ -873,3 +885,35 @@ the placed counts include taps, tie cells, buffers, the clock tree and, at
 the top, 189 spare cells (run top-final-1 for the top's routed count). The
 partitions' counts are from the tree stage. The routed netlists of the whole
 design, read by the flat timing, hold 112,247 cell instances.
+
+RTL freeze
+----------
+
+The RTL is frozen at the content of ``rtl/`` in commit df2cfc4. Later changes
+go through the ECO flow of the ECO plan, or start a new revision. The
+outlines that the frozen RTL gives at the utilization targets are those of
+the table in Outlines: 70.848 by 119.340 um for each bank (8,455 um2),
+106.542 by 111.240 um for the tracker (11,852 um2), and an L of 55,326 um2
+in a bounding box of 297.648 by 244.080 um (72,650 um2) with a notch of
+156.492 by 110.700 um for the top.
+
+The testbench's mutant runs catch all 30 of the bank's mutants, 29 of the
+top's and 27 of the tracker's. The survivors below change nothing that the
+ports, the registers or the specified latencies show, so no test can catch
+them. You should still keep them in mind when the RTL is reused:
+
+* The issue table's read enable, or a macro's write clock-gate enable, held
+  at 1. Each only adds macro power, since read data is used only in the cycle
+  after a real read and the macro writes only with its write enable.
+* The tracker row read without its valid, and the tracker's lookup slot
+  register loading every cycle. The data is used only behind the valid of a
+  real lookup.
+* The bank's result registers and the hub's ``ticket_slot`` loading while
+  their valid is low. Neither output has a meaning then.
+* A tracker store write clock inverted in one row. The write lands half a
+  cycle early with the same data, which only a retire of a slot that was
+  never ticketed could read, and that read is discarded.
+* Bank 3's wake lines in the tracker not cleared during a core reset. A wake
+  in flight can then toggle the quad bits of one slot, which are cleared
+  again when the slot is next pushed. The tracker's own assertion fires on
+  it in simulation, but the mutated netlist carries no assertions.
