@@ -8,7 +8,7 @@ KIT_LEFS := $(addprefix $(KIT_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 PARTITION_COPIES := u_bank0=epoch_bank u_bank1=epoch_bank u_bank2=epoch_bank u_bank3=epoch_bank u_slot_tracker=slot_tracker
 
-.PHONY: check-floorplan check-targets check-flat-clock check-selftests flat-timing flat-timing-eco \
+.PHONY: check-floorplan check-targets check-targets-eco check-flat-clock check-selftests flat-timing flat-timing-eco \
   flat-timing-selftest
 
 # Floorplan and scan targets of every level's final layout
@@ -27,6 +27,13 @@ check-targets:
 	python3 scripts/check_targets.py top $(call FINAL_DEF,cuyo_rou) --lef $(KIT_LEFS) \
 	  build/epoch_bank/results/epoch_bank.lef build/slot_tracker/results/slot_tracker.lef
 	python3 scripts/check_targets.py ir build/cuyo_rou/reports/ir_summary.txt \
+	  $(SIGNOFF_OUT)/epoch_bank/report.json $(SIGNOFF_OUT)/slot_tracker/report.json
+
+# The IR split of the ECO revision
+check-targets-eco:
+	+$(MAKE) --no-print-directory ir-eco IR_PARTITION_REPORTS="$(SIGNOFF_OUT)/epoch_bank/report.json \
+	  $(SIGNOFF_OUT)/slot_tracker/report.json"
+	python3 scripts/check_targets.py ir build/eco/reports/ir_summary.txt \
 	  $(SIGNOFF_OUT)/epoch_bank/report.json $(SIGNOFF_OUT)/slot_tracker/report.json
 
 # Insertion delay at SS over the whole hierarchy, from sign-off's netlists and parasitics

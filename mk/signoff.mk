@@ -48,6 +48,8 @@ signoff:
 	done; \
 	item check-floorplan build-cuyo_rou $(SIGNOFF_MAKE) check-floorplan; \
 	item check-targets build-cuyo_rou $(SIGNOFF_MAKE) check-targets SIGNOFF_OUT=$(SIGNOFF_OUT); \
+	$(if $(SIGNOFF_ECO),item check-targets-eco build-cuyo_rou_eco \
+	  $(SIGNOFF_MAKE) check-targets-eco SIGNOFF_OUT=$(SIGNOFF_OUT);) \
 	item check-flat-clock build-cuyo_rou $(SIGNOFF_MAKE) check-flat-clock SIGNOFF_OUT=$(SIGNOFF_OUT); \
 	item flat-timing build-cuyo_rou $(SIGNOFF_MAKE) flat-timing FLAT_SOURCE=signoff SIGNOFF_OUT=$(SIGNOFF_OUT); \
 	$(if $(SIGNOFF_ECO),item flat-timing-eco build-cuyo_rou_eco \
