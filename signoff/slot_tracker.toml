@@ -3,6 +3,12 @@
 include = "signoff/slot_tracker.limits.toml"
 design = "designs/slot_tracker.json"
 
+# Time-outs
+# The rtl check's flattened reading of the tracker writes a netlist of about
+# 3.6 GB, which took 574 to 2,078 s in earlier whole runs and ran out of time
+# once with other runs beside it.
+patience = 6
+
 [files]
 synth = "build/slot_tracker/results/1_synth.v"
 def = "build/slot_tracker/results/6_final.def"
