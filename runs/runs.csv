@@ -29,3 +29,7 @@ route-macro-pin-access,slot_tracker,final,26.7,0.0,10.7,0,0,6259,28981,uncommitt
 signoff-bank-1,epoch_bank,signoff,68.0,0.0,8.1,0,0,4051,19069,uncommitted
 signoff-tracker-1,slot_tracker,signoff,28.7,0.0,9.3,0,0,6205,29685,uncommitted
 top-rails-1,cuyo_rou,final,104.3,0.0,11.9,0,0,46625,6290,d803b00
+signoff-2,epoch_bank,signoff,68.0,0.0,8.1,0,0,4051,19069,26e3839
+signoff-2,slot_tracker,signoff,28.7,0.0,9.3,0,0,6205,29685,b3b3bba
+signoff-2,cuyo_rou,signoff,140.5,0.0,11.6,0,0,46625,6285,b3b3bba
+signoff-2,cuyo_rou_eco,signoff,77.4,0.0,11.6,0,0,46636,6384,b3b3bba
