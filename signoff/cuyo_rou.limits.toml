@@ -10,9 +10,6 @@ ir_drop_pct = 0.8
 top_layer = "M7"
 top_supply_layer = "M7"
 
-[power.macro_mw]
-fakeregfile_128x64 = 1.2
-
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
@@ -66,3 +63,8 @@ min = 1000
 [[goal]]
 figure = "bench_stamps_retired_per_kcycle"
 min = 1000
+
+# Outline: the bounding box of the L at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 72650.0
