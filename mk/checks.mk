@@ -9,7 +9,7 @@ KIT_LEFS := $(addprefix $(KIT_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_
 PARTITION_COPIES := u_bank0=epoch_bank u_bank1=epoch_bank u_bank2=epoch_bank u_bank3=epoch_bank u_slot_tracker=slot_tracker
 
 .PHONY: check-floorplan check-targets check-targets-eco check-flat-clock check-selftests flat-timing flat-timing-eco \
-  flat-timing-selftest
+  flat-timing-selftest check-eco-budgets
 
 # Floorplan and scan targets of every level's final layout
 check-floorplan:
@@ -18,22 +18,17 @@ check-floorplan:
 	    --settings flow/common/platform.mk flow/$$level/config.mk || status=1; \
 	done; exit $$status
 
-# SLVT share, the L and its channels, and the IR split: the partitions' drops
-# from sign-off's reports, the top's from its own IR run (make ir-cuyo_rou)
+# SLVT share, the L and its channels, and the IR split from sign-off's reports
 check-targets:
-	+$(MAKE) --no-print-directory ir-cuyo_rou IR_PARTITION_REPORTS="$(SIGNOFF_OUT)/epoch_bank/report.json \
-	  $(SIGNOFF_OUT)/slot_tracker/report.json"
 	python3 scripts/check_targets.py slvt $(foreach level,$(FLOORPLAN_LEVELS),$(call FINAL_DEF,$(level)))
 	python3 scripts/check_targets.py top $(call FINAL_DEF,cuyo_rou) --lef $(KIT_LEFS) \
 	  build/epoch_bank/results/epoch_bank.lef build/slot_tracker/results/slot_tracker.lef
-	python3 scripts/check_targets.py ir build/cuyo_rou/reports/ir_summary.txt \
+	python3 scripts/check_targets.py ir $(SIGNOFF_OUT)/cuyo_rou/report.json \
 	  $(SIGNOFF_OUT)/epoch_bank/report.json $(SIGNOFF_OUT)/slot_tracker/report.json
 
 # The IR split of the ECO revision
 check-targets-eco:
-	+$(MAKE) --no-print-directory ir-eco IR_PARTITION_REPORTS="$(SIGNOFF_OUT)/epoch_bank/report.json \
-	  $(SIGNOFF_OUT)/slot_tracker/report.json"
-	python3 scripts/check_targets.py ir build/eco/reports/ir_summary.txt \
+	python3 scripts/check_targets.py ir $(SIGNOFF_OUT)/cuyo_rou_eco/report.json \
 	  $(SIGNOFF_OUT)/epoch_bank/report.json $(SIGNOFF_OUT)/slot_tracker/report.json
 
 # Insertion delay at SS over the whole hierarchy, from sign-off's netlists and parasitics
@@ -73,8 +68,15 @@ flat-timing-eco:
 flat-timing-selftest:
 	python3 scripts/flat_timing.py --selftest --work $(FLAT_TIMING_WORK) --threads $(FLAT_THREADS)
 
+# The ECO's 50% budgets on the raster and ticket ports, as sign-off read its constraints
+# The locked 40% port entries bind first in sign-off's sdc check, so this reads
+# the effective SDC of every mode and corner of the ECO's sign-off run.
+check-eco-budgets:
+	python3 scripts/check_eco_budgets.py --timing $(SIGNOFF_OUT)/cuyo_rou_eco/timing --def build/eco/results/6_final.def
+
 # Each own check fails on its broken case
 check-selftests:
+	python3 scripts/check_eco_budgets.py --selftest
 	python3 scripts/check_floorplan.py --selftest
 	python3 scripts/check_targets.py selftest
 	python3 scripts/check_flat_clock.py --selftest
