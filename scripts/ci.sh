@@ -4,30 +4,29 @@
 set -u
 cd "$(dirname "$0")/.."
 
-levels="epoch_bank slot_tracker cuyo_rou"
 out=build/ci
-cores=12
 mkdir -p $out
+rm -f $out/*.result $out/steps.txt
 
-passed=0
-failed=0
-failures=()
-
-# Run one step, log it and count its verdict
+# Run one step, log it and keep its verdict in NAME.result
+# Steps run side by side, so each one writes its verdict to a file of its own,
+# and the count is taken from these files at the end.
 step() {
   local name=$1
   shift
   local log=$out/$name.log
+  local result=$out/$name.result
   local start=$SECONDS
+  echo "$name" >> $out/steps.txt
+  echo "failed, did not finish" > "$result"
   echo "== $name: $*"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "passed" > "$result"
     echo "-- $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "-- $name FAILED in $((SECONDS - start)) s, last lines of $log:"
-    tail -n 15 "$log" | sed 's/^/   /'
+    echo "failed" > "$result"
+    printf '%s\n' "-- $name FAILED in $((SECONDS - start)) s, last lines of $log:" \
+      "$(tail -n 15 "$log" | sed 's/^/   /')"
   fi
 }
 
@@ -45,23 +44,54 @@ verdict() {
   [ "$status" -eq 0 ] && [[ $last =~ $pattern ]]
 }
 
-# Locked limits, design descriptions, the testbench on RTL, its coverage,
-# mutants and figures
-for level in $levels; do
-  step signoff-$level verdict '^SIGNOFF (PASS|OPEN|PARTIAL)' \
-    signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants,goals --out $out/$level -j $cores
-done
+# Lower the priority of the calling lane
+# The mutant proofs of the top and the tracker are single processes that set
+# the length of the whole run, so the layout and self-test lanes yield to them.
+background_lane() {
+  renice -n 10 -p $BASHPID > /dev/null
+}
 
-# Reference model
-step model python3 model/test_rou_model.py
+# Locked limits, design descriptions, the testbench on RTL, its coverage and mutants
+# make signoff judges the goals on the layouts.
+items=lock,design,bench,coverage,mutants
+step signoff-cuyo_rou verdict '^SIGNOFF (PASS|OPEN|PARTIAL)' \
+  signoff run signoff/cuyo_rou.toml --only $items --out $out/cuyo_rou -j 10 &
+step signoff-slot_tracker verdict '^SIGNOFF (PASS|OPEN|PARTIAL)' \
+  signoff run signoff/slot_tracker.toml --only $items --out $out/slot_tracker -j 5 &
+step signoff-epoch_bank verdict '^SIGNOFF (PASS|OPEN|PARTIAL)' \
+  signoff run signoff/epoch_bank.toml --only $items --out $out/epoch_bank -j 3 &
 
-# Epoch bank through placement, and its netlist against the RTL
-step flow-epoch_bank make ci-flow
-step equiv-epoch_bank make equiv-epoch_bank
+# Reference model and the checks on their broken cases
+(
+  background_lane
+  step model python3 model/test_rou_model.py
+  step selftest-floorplan python3 scripts/check_floorplan.py --selftest
+  step selftest-targets python3 scripts/check_targets.py selftest
+  step selftest-flat-clock python3 scripts/check_flat_clock.py --selftest
+  step selftest-scan make scan-selftest
+  step selftest-flat-timing python3 scripts/flat_timing.py --selftest
+  step selftest-eco-budgets python3 scripts/check_eco_budgets.py --selftest
+) &
 
-# Partition views for the top, which also place the tracker
-step views-epoch_bank make views-epoch_bank
-step views-slot_tracker make views-slot_tracker
+# Epoch bank through placement, its netlist against the RTL, and its views
+(
+  background_lane
+  step flow-epoch_bank make ci-flow
+  step equiv-epoch_bank make equiv-epoch_bank
+  step views-epoch_bank make views-epoch_bank
+) &
+bank_lane=$!
+
+# Tracker views, which also place the tracker
+(
+  background_lane
+  step views-slot_tracker make views-slot_tracker
+) &
+tracker_lane=$!
+
+# Top synthesis on both partition views
+wait $bank_lane $tracker_lane
+background_lane
 step synth-cuyo_rou make synth-cuyo_rou
 
 # Constraints and taps before routing
@@ -69,23 +99,30 @@ step synth-cuyo_rou make synth-cuyo_rou
 # synthesized netlist.
 for level in epoch_bank slot_tracker; do
   step early-$level verdict '^SIGNOFF PARTIAL' \
-    signoff run signoff/$level.toml --early build/$level/results/3_place.def --out $out/$level.early -j $cores
+    signoff run signoff/$level.toml --early build/$level/results/3_place.def --out $out/$level.early -j 4 &
 done
 step early-cuyo_rou verdict '^SIGNOFF PARTIAL' \
-  signoff run signoff/cuyo_rou.toml --early build/cuyo_rou/results/1_synth.v --out $out/cuyo_rou.early -j $cores
+  signoff run signoff/cuyo_rou.toml --early build/cuyo_rou/results/1_synth.v --out $out/cuyo_rou.early -j 4 &
 
 # Floorplan and scan targets of the placed partitions
 for level in epoch_bank slot_tracker; do
   step floorplan-$level python3 scripts/check_floorplan.py --level $level \
-    --def build/$level/results/3_place.def --settings flow/common/platform.mk flow/$level/config.mk
+    --def build/$level/results/3_place.def --settings flow/common/platform.mk flow/$level/config.mk &
 done
 
-# Own checks on their broken cases
-step selftest-floorplan python3 scripts/check_floorplan.py --selftest
-step selftest-targets python3 scripts/check_targets.py selftest
-step selftest-flat-clock python3 scripts/check_flat_clock.py --selftest
-step selftest-scan make scan-selftest
-step selftest-flat-timing python3 scripts/flat_timing.py --selftest
+# Count the verdicts
+wait
+passed=0
+failed=0
+failures=()
+while read -r name; do
+  if [ "$(cat $out/$name.result)" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done < $out/steps.txt
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
