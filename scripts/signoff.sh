@@ -1,0 +1,87 @@
+#!/bin/bash
+# Whole sign-off
+
+set -u
+cd "$(dirname "$0")/.."
+
+out=${SIGNOFF_OUT:-build/signoff}
+jobs=${SIGNOFF_JOBS:-8}
+logs=$out/logs
+table=$out/summary.txt
+submake="${MAKE:-make} --no-print-directory"
+mkdir -p "$logs"
+: > "$table"
+
+# Run one item, log it and add its verdict to the table
+# An item whose needs have not all passed is not run. A sign-off item passes
+# only on SIGNOFF PASS, so an open item fails it too.
+item() {
+  local name=$1 needs=$2
+  shift 2
+  local log=$logs/$name.log start=$SECONDS need verdict status minutes
+  for need in $needs; do
+    if ! grep -q "^$need pass" "$table"; then
+      echo "-- $name not run, because $need did not pass"
+      echo "$name FAIL 0 not run, $need did not pass" >> "$table"
+      return
+    fi
+  done
+  echo "== $name: $* (log $log)"
+  "$@" > "$log" 2>&1
+  status=$?
+  if [ $status -eq 0 ]; then verdict=pass; else verdict=FAIL; fi
+  if [[ $name == signoff-* ]]; then
+    verdict=$(tail -n 1 "$log" | sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p')
+    if [ "$verdict" = PASS ]; then verdict=pass; else verdict=${verdict:-FAIL}; fi
+  fi
+  minutes=$(( (SECONDS - start + 30) / 60 ))
+  echo "$name $verdict $minutes exit $status" >> "$table"
+  echo "-- $name: $verdict in $minutes min"
+  if [ "$verdict" != pass ]; then
+    tail -n 5 "$log" | sed 's/^/   /'
+  fi
+}
+
+# Build both partitions side by side, each at its own pinned thread count
+item build-epoch_bank "" $submake final-epoch_bank gds-epoch_bank views-epoch_bank &
+item build-slot_tracker "" $submake final-slot_tracker gds-slot_tracker views-slot_tracker &
+wait
+
+# Build the top and the ECO revision on it
+item build-cuyo_rou "build-epoch_bank build-slot_tracker" $submake final-cuyo_rou gds-cuyo_rou
+item build-cuyo_rou_eco build-cuyo_rou $submake eco-cuyo_rou
+
+# Sign off each level, one whole run at a time
+# The tracker's rtl check alone takes over half an hour, and a second whole
+# run beside it can push it past its time-out.
+for level in epoch_bank slot_tracker cuyo_rou cuyo_rou_eco; do
+  item signoff-$level build-$level signoff run signoff/$level.toml --out "$out/$level" -j "$jobs"
+done
+
+# Run the project's own checks on the layouts and on sign-off's outputs
+item check-floorplan build-cuyo_rou $submake check-floorplan
+item check-targets build-cuyo_rou $submake check-targets SIGNOFF_OUT="$out"
+item check-targets-eco build-cuyo_rou_eco $submake check-targets-eco SIGNOFF_OUT="$out"
+item check-eco-budgets signoff-cuyo_rou_eco $submake check-eco-budgets SIGNOFF_OUT="$out"
+item check-flat-clock build-cuyo_rou $submake check-flat-clock SIGNOFF_OUT="$out"
+item flat-timing build-cuyo_rou $submake flat-timing FLAT_SOURCE=signoff SIGNOFF_OUT="$out"
+item flat-timing-eco build-cuyo_rou_eco $submake flat-timing-eco FLAT_SOURCE=signoff SIGNOFF_OUT="$out"
+for level in epoch_bank slot_tracker cuyo_rou; do
+  item scan-$level build-$level $submake scan-$level
+done
+item scan-cuyo_rou_eco build-cuyo_rou_eco $submake scan-cuyo_rou \
+  SCAN_NETLIST=build/eco/results/6_final.v SCAN_WORK=build/work_scan/eco
+item xcheck "" sh tools/xcheck.sh build/xcheck
+
+# Build the hand-off views of both revisions and read each back
+item handoff build-cuyo_rou_eco $submake handoff
+
+# Print the table
+echo
+printf '%-20s %-8s %8s  %s\n' item verdict minutes note
+while read -r name verdict minutes note; do
+  printf '%-20s %-8s %8s  %s\n' "$name" "$verdict" "$minutes" "$note"
+done < "$table"
+failed=$(awk '$2 != "pass"' "$table" | wc -l)
+echo "$failed of $(wc -l < "$table") items failed, table in $table"
+[ "$failed" -eq 0 ]
