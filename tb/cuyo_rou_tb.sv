@@ -314,6 +314,8 @@ module cuyo_rou_tb;
   bit release_order_known;
   int worst_ticket_latency;
   int worst_release_latency;
+  int worst_release_wait = 0;
+  int worst_release_wait_ahead = 0;
   int window_start;
   int window_end;
   int window_stamps;
@@ -370,6 +372,8 @@ module cuyo_rou_tb;
     end
     run_over = 1;
     $display("FIGURE cycles %0d", clk_edges);
+    $display("%s: worst retire to release %0d cycles, with %0d releases ahead", test_name, worst_release_wait,
+             worst_release_wait_ahead);
     if (failures == 0) begin
       $display("%s: %0d stamps, %0d tickets, %0d port releases, %0d retires, %0d rejected retires, %0d register accesses",
                test_name, total_stamps, total_tickets, total_releases, total_retires, total_errors, total_accesses);
@@ -788,6 +792,10 @@ module cuyo_rou_tb;
     latency = edge_number - stamp_release_after[number] - (release_count - stamp_ahead_base[number]);
     if (latency > worst_release_latency && !stamp_exempt[number]) begin
       worst_release_latency = latency;
+    end
+    if (edge_number - stamp_release_after[number] > worst_release_wait && !stamp_exempt[number]) begin
+      worst_release_wait = edge_number - stamp_release_after[number];
+      worst_release_wait_ahead = release_count - stamp_ahead_base[number];
     end
     release_pending.delete(position);
     stamp_state[number] = RUNNABLE;
