@@ -106,6 +106,52 @@ def read_def(path):
     return design[1], int(units[1]), polygon, found
 
 
+# Take one rectangle out of another, leaving up to four pieces
+def subtract(box, cut):
+    x0, y0, x1, y1 = box
+    c0, d0, c1, d1 = cut
+    if c0 >= x1 or c1 <= x0 or d0 >= y1 or d1 <= y0:
+        return [box]
+    pieces = []
+    if d0 > y0:
+        pieces.append((x0, y0, x1, d0))
+    if d1 < y1:
+        pieces.append((x0, d1, x1, y1))
+    low, high = max(y0, d0), min(y1, d1)
+    if c0 > x0:
+        pieces.append((x0, low, c0, high))
+    if c1 < x1:
+        pieces.append((c1, low, x1, high))
+    return pieces
+
+
+# Open an access channel from a pin to the outline edge that it faces
+# The channel is the pin shape, widened by its own width on either side and
+# run out to the edge, so that a router outside reaches the pin through the
+# obstruction.
+def access_cut(shape, polygon):
+    _, x0, y0, x1, y1 = shape
+    best = None
+    for index, (ax, ay) in enumerate(polygon):
+        bx, by = polygon[(index + 1) % len(polygon)]
+        if ax == bx and min(ay, by) <= y0 and y1 <= max(ay, by):
+            distance = min(abs(ax - x0), abs(ax - x1))
+            cut = (min(ax, x0), y0, max(ax, x1), y1)
+            grow = (0, y1 - y0)
+        elif ay == by and min(ax, bx) <= x0 and x1 <= max(ax, bx):
+            distance = min(abs(ay - y0), abs(ay - y1))
+            cut = (x0, min(ay, y0), x1, max(ay, y1))
+            grow = (x1 - x0, 0)
+        else:
+            continue
+        if best is None or distance < best[0]:
+            best = (distance, cut, grow)
+    if best is None:
+        raise LefError(f"a pin shape at ({x0}, {y0}) faces no outline edge")
+    _, (c0, d0, c1, d1), (grow_x, grow_y) = best
+    return (c0 - grow_x, d0 - grow_y, c1 + grow_x, d1 + grow_y)
+
+
 def write_lef(path, name, units, polygon, pins, layers):
     rectangles = outline_rectangles(polygon)
     width = max(x for x, _ in polygon) - min(x for x, _ in polygon)
@@ -134,11 +180,19 @@ def write_lef(path, name, units, polygon, pins, layers):
                     lines.append("        " + rect(shape[1:]))
         lines += ["    END", f"  END {pin}"]
 
-    # Block each routing layer of the L, and leave the notch free
+    # Block each routing layer of the L, and leave the notch and the pins' access free
+    cuts = {}
+    for pin, (_, use, shapes) in pins.items():
+        if use not in ("POWER", "GROUND"):
+            for shape in shapes:
+                cuts.setdefault(shape[0], []).append(access_cut(shape, polygon))
     lines.append("  OBS")
     for layer in layers:
+        boxes = list(rectangles)
+        for cut in cuts.get(layer, []):
+            boxes = [piece for box in boxes for piece in subtract(box, cut)]
         lines.append(f"    LAYER {layer} ;")
-        for box in rectangles:
+        for box in boxes:
             lines.append("      " + rect(box))
     lines += ["  END", f"END {name}", "", "END LIBRARY", ""]
     Path(path).write_text("\n".join(lines))
