@@ -376,7 +376,7 @@ def write_readme(folder, revision, top, copies):
     views = [
         (f"{top}.gds", "the top with both partitions and the register-file macros merged in"),
         (f"{top}.lef", "abstract: the L outline in its bounding box, every signal pin, VDD and VSS "
-                       "on the M7 straps, and obstructions on M1 to M7 over the L alone"),
+                       "on the M7 straps, and obstructions on M1 to M7 over the L alone, open in a channel to each signal pin"),
         (f"{top}_SS.lib", "timing model in mode func at SS (0.63 V, 100 C)"),
         (f"{top}_TT.lib, {top}_FF.lib", "the same at TT and FF"),
         (f"{top}.v", "routed netlist of the top"),
