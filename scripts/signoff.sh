@@ -62,7 +62,7 @@ done
 item check-floorplan build-cuyo_rou $submake check-floorplan
 item check-targets build-cuyo_rou $submake check-targets SIGNOFF_OUT="$out"
 item check-targets-eco build-cuyo_rou_eco $submake check-targets-eco SIGNOFF_OUT="$out"
-item check-eco-budgets signoff-cuyo_rou_eco $submake check-eco-budgets SIGNOFF_OUT="$out"
+item check-eco-budgets build-cuyo_rou_eco $submake check-eco-budgets SIGNOFF_OUT="$out"
 item check-flat-clock build-cuyo_rou $submake check-flat-clock SIGNOFF_OUT="$out"
 item flat-timing build-cuyo_rou $submake flat-timing FLAT_SOURCE=signoff SIGNOFF_OUT="$out"
 item flat-timing-eco build-cuyo_rou_eco $submake flat-timing-eco FLAT_SOURCE=signoff SIGNOFF_OUT="$out"
