@@ -24,6 +24,29 @@ CORNER_DELAY = {"SS": "max", "FF": "min"}
 CHECK_NAME = {"max": "setup", "min": "hold"}
 SESSION_TIMEOUT_S = 3600
 
+# Port groups of each partition, timed through the partition pins of every copy
+# in one session. Each group is a partition module, a name and pin patterns.
+PORT_GROUPS = {
+    "cuyo_rou": [
+        ("epoch_bank", "quad", "quad_valid quad_index* quad_slot* quad_covered"),
+        ("epoch_bank", "quad credit", "quad_credit"),
+        ("epoch_bank", "result", "result_*"),
+        ("epoch_bank", "retire", "retire_*"),
+        ("epoch_bank", "wake", "wake_*"),
+        ("epoch_bank", "waiter free", "waiter_free*"),
+        ("epoch_bank", "hold limit", "cfg_hold_limit*"),
+        ("epoch_bank", "status", "status_*"),
+        ("slot_tracker", "alloc", "alloc_*"),
+        ("slot_tracker", "record", "record_*"),
+        ("slot_tracker", "lookup", "lookup_*"),
+        ("slot_tracker", "entry", "entry_*"),
+        ("slot_tracker", "wake", "wake_*"),
+        ("slot_tracker", "release", "release_*"),
+        ("slot_tracker", "status", "status_*"),
+    ],
+}
+GROUP_SESSION = ("func", "SS")
+
 
 class CheckError(Exception):
     pass
@@ -291,6 +314,8 @@ class Session:
         self.log = folder / f"{self.name}.log"
         self.summary = folder / f"{self.name}.txt"
         self.report = folder / f"{self.name}_{self.check}.rpt"
+        self.group_paths = folder / f"groups_{self.name}.paths"
+        self.groups = folder / f"groups_{self.name}.txt"
         self.seconds = 0.0
         self.returncode = None
 
@@ -299,6 +324,8 @@ def run_session(session, environment):
     say(f"{session.mode} {session.corner} {session.check}: started, log {shown(session.log)}")
     started = time.monotonic()
     session.summary.unlink(missing_ok=True)
+    session.group_paths.unlink(missing_ok=True)
+    session.groups.unlink(missing_ok=True)
     try:
         with open(session.log, "w") as stream:
             done = subprocess.run(["sta", "-no_splash", "-no_init", "-threads", "1", "-exit",
@@ -383,7 +410,127 @@ def judge(session, libraries, verdicts, paths_shown):
         row[6] = "pass"
 
 
-def flat_timing(top, netlists, spefs, sdcs, modes, corners, folder, threads, paths):
+def bit_base(pin):
+    return re.sub(r"\[\d+\]$", "", pin)
+
+
+def judge_groups(session, groups, verdicts):
+    """Tabulate the worst setup slack through each port group, by copy and for the worst copy."""
+    tag = f"{session.mode}/{session.corner}"
+    name = f"groups/{tag}"
+    lines = session.group_paths.read_text().splitlines() if session.group_paths.is_file() else []
+    summary = session.summary.read_text().splitlines() if session.summary.is_file() else []
+    units = [line.split()[1] for line in summary if line.startswith("unit ")]
+    if lines[-1:] != ["done"] or len(units) != 1:
+        verdicts.item(name, False, f"the timer left no complete list of group paths in "
+                                   f"{shown(session.group_paths)}")
+        return
+    scale = float(units[0]) * 1e12
+
+    # Read the worst path of each group, direction and copy
+    problems = []
+    copies = {}
+    results = {}
+    loose = {}
+    for line in lines[:-1]:
+        fields = line.split("\t")
+        if fields[0] == "group" and len(fields) == 10:
+            _, instance, module, group, direction, count, status, slack, start, end = fields
+            copies.setdefault(module, [])
+            if instance not in copies[module]:
+                copies[module].append(instance)
+            value = scale * float(slack) if status in ("timed", "other") else None
+            results.setdefault((module, group, direction), {})[instance] = (status, value, int(count), start, end)
+        elif fields[0] == "pin" and len(fields) == 6:
+            _, instance, module, direction, count, pin = fields
+            if int(count) > 1:
+                problems.append(f"{pin} is in {count} groups")
+            else:
+                loose.setdefault(module, set()).add(bit_base(pin.split("/", 1)[1]))
+        else:
+            problems.append(f"line not understood: {line}")
+
+    # Every group of every present module must be timed in each copy
+    modules = list(dict.fromkeys(module for module, _, _ in groups))
+    for module in modules:
+        if module not in copies:
+            problems.append(f"no copy of {module} in the top")
+    rows = []
+    for module, group, _ in groups:
+        keys = [key for key in results if key[:2] == (module, group)]
+        for instance in copies.get(module, []):
+            if not any(instance in results[key] for key in keys):
+                problems.append(f"{group} of {instance} was not timed")
+        for key in sorted(keys, key=lambda key: key[2]):
+            for instance, (status, value, _, start, end) in results[key].items():
+                if status == "nopins":
+                    problems.append(f"{group} of {instance} matches no pin")
+                elif status == "other":
+                    problems.append(f"{group} {key[2]} of {instance} is timed only outside path group clk "
+                                    f"({start} -> {end})")
+                elif status == "unconstrained":
+                    problems.append(f"{group} {key[2]} of {instance} is unconstrained ({start} -> {end})")
+                elif status == "nopath":
+                    problems.append(f"{group} {key[2]} of {instance} has no path through its pins")
+            rows.append(key)
+
+    # Write the table of each partition
+    shown_status = {"nopins": "no pins", "other": "not in clk", "unconstrained": "unconstrained",
+                    "nopath": "no path"}
+
+    def cell(entry):
+        if entry is None:
+            return "missing"
+        status, value = entry[0], entry[1]
+        return f"{value:+.1f}" if status == "timed" else shown_status[status]
+
+    text = [f"Worst setup slack (ps) through the partition port groups, mode {session.mode} at {session.corner}",
+            "Paths of path group clk through the pins of each partition copy", ""]
+    worst_rows = []
+    for module in modules:
+        instances = copies.get(module, [])
+        header = ["group", "direction", "pins", *instances, "worst", "worst copy"]
+        table = []
+        for key in [key for key in rows if key[0] == module]:
+            entries = results[key]
+            timed = [(entry[1], instance) for instance, entry in entries.items() if entry[0] == "timed"]
+            if len(timed) == len(instances) and timed:
+                worst, worst_copy = min(timed)
+                worst_text = f"{worst:+.1f}"
+                worst_rows.append((worst, module, key[1], key[2], worst_copy, *entries[worst_copy][3:]))
+            else:
+                worst_text, worst_copy = "not timed", "-"
+            count = max(entry[2] for entry in entries.values())
+            table.append([key[1], key[2], str(count), *[cell(entries.get(instance)) for instance in instances],
+                          worst_text, worst_copy])
+        widths = [max(len(row[column]) for row in [header, *table]) for column in range(len(header))]
+        text.append(module)
+        for row in [header, *table]:
+            text.append("  ".join(word.ljust(width) if column < 2 else word.rjust(width)
+                                  for column, (word, width) in enumerate(zip(row, widths))).rstrip())
+        if loose.get(module):
+            text.append(f"ports in no group: {' '.join(sorted(loose[module]))}")
+        text.append("")
+    text.append("Worst path of each group")
+    for worst, module, group, direction, copy, start, end in worst_rows:
+        text.append(f"{worst:+8.1f}  {module} {group} {direction}, {copy}: {start} -> {end}")
+    if problems:
+        text += ["", "Problems", *problems]
+    session.groups.write_text("\n".join(text) + "\n")
+
+    if problems:
+        verdicts.item(name, False, f"{len(problems)} group problems, first: {problems[0]}, "
+                                   f"table {shown(session.groups)}")
+    else:
+        worst = min(worst_rows)
+        verdicts.item(name, True, f"{len(rows)} groups and directions over {sum(map(len, copies.values()))} "
+                                  f"copies, worst {worst[0]:+.1f} ps ({worst[1]} {worst[2]} {worst[3]}), "
+                                  f"table {shown(session.groups)}")
+    for worst, module, group, direction, copy, _, _ in sorted(worst_rows)[:5]:
+        print(f"    {worst:8.1f} ps  {module} {group} {direction} ({copy})")
+
+
+def flat_timing(top, netlists, spefs, sdcs, modes, corners, folder, threads, paths, groups=None):
     """Time every mode at every corner and return the failed items."""
     folder.mkdir(parents=True, exist_ok=True)
     if shutil.which("sta") is None:
@@ -431,6 +578,10 @@ def flat_timing(top, netlists, spefs, sdcs, modes, corners, folder, threads, pat
                 "FLAT_SUMMARY": str(session.summary),
                 "FLAT_REPORT": str(session.report),
             })
+            if groups and (mode, corner) == GROUP_SESSION:
+                environment["FLAT_GROUPS"] = " ".join(f"{module} {{{group}}} {{{patterns}}}"
+                                                      for module, group, patterns in groups)
+                environment["FLAT_GROUP_PATHS"] = str(session.group_paths)
             sessions.append((session, environment, libraries))
     with ThreadPoolExecutor(max_workers=threads) as pool:
         list(pool.map(lambda entry: run_session(entry[0], entry[1]), sessions))
@@ -438,6 +589,8 @@ def flat_timing(top, netlists, spefs, sdcs, modes, corners, folder, threads, pat
     verdicts = Verdicts()
     for session, _, libraries in sessions:
         judge(session, libraries, verdicts, paths)
+        if groups and (session.mode, session.corner) == GROUP_SESSION:
+            judge_groups(session, groups, verdicts)
     print()
     print(f"{'mode':6} {'corner':6} {'check':6} {'WNS ps':>9} {'TNS ps':>10} {'time s':>7}  verdict")
     for row in verdicts.rows:
@@ -494,6 +647,9 @@ def main():
     parser.add_argument("--paths", type=int, default=5, help="worst paths shown for each mode and corner")
     parser.add_argument("--threads", type=int, default=3, help="timer sessions at once")
     parser.add_argument("--work", default="build/flat_timing")
+    parser.add_argument("--port-group", nargs="+", default=[], metavar="MODULE:GROUP=PATTERNS",
+                        help="port group of a partition module, timed in mode func at SS in place of the "
+                             "top's own groups; PATTERNS are pin patterns parted by commas")
     parser.add_argument("--selftest", action="store_true", help="time the broken cases in tests/cases")
     arguments = parser.parse_args()
     folder = ROOT / arguments.work
@@ -511,8 +667,16 @@ def main():
             spefs.append(("-" if instance == arguments.top else instance, path))
         if [instance for instance, _ in spefs].count("-") != 1:
             parser.error(f"--spef needs exactly one {arguments.top}=FILE for the top's own parasitics")
+        groups = PORT_GROUPS.get(arguments.top, [])
+        if arguments.port_group:
+            groups = []
+            for entry in arguments.port_group:
+                match = re.fullmatch(r"(\w+):([\w ]+)=(\S+)", entry)
+                if not match:
+                    parser.error(f"--port-group {entry} is not MODULE:GROUP=PATTERNS")
+                groups.append((match[1], match[2], " ".join(match[3].split(","))))
         failed = flat_timing(arguments.top, arguments.netlist, spefs, arguments.sdc, arguments.modes,
-                             arguments.corners, folder, arguments.threads, arguments.paths)
+                             arguments.corners, folder, arguments.threads, arguments.paths, groups)
     except (CheckError, OSError) as error:
         print(f"FLAT TIMING FAIL: the check could not run: {error}")
         return 2

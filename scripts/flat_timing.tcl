@@ -127,5 +127,88 @@ foreach path_end [find_timing_paths -path_delay $delay -group_path_count $::env(
   puts $summary "path [get_property $path_end slack] $clock $start $end"
 }
 progress "$delay paths written to $::env(FLAT_REPORT)"
+
+# Time the port groups of each partition copy
+# The worst path through a group's pins is taken in path group clk first.
+# Failing that, the line names a path of another group, an unconstrained
+# path or none, so that the driver can tell why the group was not timed.
+if {[info exists ::env(FLAT_GROUPS)]} {
+  set groups [open $::env(FLAT_GROUP_PATHS) w]
+  set group_modules {}
+  foreach {module group patterns} $::env(FLAT_GROUPS) {
+    lappend group_modules $module
+  }
+  foreach instance [get_cells *] {
+    set module [get_property $instance ref_name]
+    if {$module ni $group_modules} {
+      continue
+    }
+    set name [get_full_name $instance]
+    set grouped {}
+    foreach {group_module group patterns} $::env(FLAT_GROUPS) {
+      if {$group_module ne $module} {
+        continue
+      }
+
+      # Gather the group's pins by direction
+      set directed [dict create input {} output {}]
+      foreach pattern $patterns {
+        foreach pin [get_pins -quiet $name/$pattern] {
+          dict lappend directed [get_property $pin direction] $pin
+          lappend grouped [get_full_name $pin]
+        }
+      }
+      if {![llength [dict get $directed input]] && ![llength [dict get $directed output]]} {
+        puts $groups [join [list group $name $module $group none 0 nopins - - -] "\t"]
+        continue
+      }
+
+      # Take the worst path through the pins of each direction
+      foreach direction {input output} {
+        set pins [dict get $directed $direction]
+        if {![llength $pins]} {
+          continue
+        }
+        set status timed
+        set path_ends [find_timing_paths -path_delay max -through $pins -path_group clk -group_path_count 1]
+        if {![llength $path_ends]} {
+          set status other
+          set path_ends [find_timing_paths -path_delay max -through $pins -group_path_count 1]
+        }
+        if {![llength $path_ends]} {
+          set status unconstrained
+          set path_ends [find_timing_paths -path_delay max -through $pins -unconstrained -group_path_count 1]
+        }
+        if {![llength $path_ends]} {
+          puts $groups [join [list group $name $module $group $direction [llength $pins] nopath - - -] "\t"]
+          continue
+        }
+        set path_end [lindex $path_ends 0]
+        set slack [get_property $path_end slack]
+        if {$status eq "unconstrained"} {
+          set slack -
+        }
+        puts $groups [join [list group $name $module $group $direction [llength $pins] $status $slack \
+          [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]] "\t"]
+      }
+    }
+
+    # List the pins that no group takes, and those that two take
+    set taken [dict create]
+    foreach pin $grouped {
+      dict incr taken $pin
+    }
+    foreach pin [get_pins $name/*] {
+      set pin_name [get_full_name $pin]
+      set count [expr {[dict exists $taken $pin_name] ? [dict get $taken $pin_name] : 0}]
+      if {$count != 1} {
+        puts $groups [join [list pin $name $module [get_property $pin direction] $count $pin_name] "\t"]
+      }
+    }
+    progress "port groups of $name timed"
+  }
+  puts $groups done
+  close $groups
+}
 puts $summary done
 close $summary
