@@ -141,11 +141,26 @@ Pin sides
      - south edge, at the centre channel
      - unchanged
 
-Pins on a vertical edge are on M4 and M6. Pins on a horizontal edge are on
-M5 and M7, and the south-edge group spreads over about 25 um on either side
-of the centre channel (x 132 to 144). The ECO revision raises the outside
-share of raster-in and ticket-out to 50% and moves the retire and release
-pins. It changes nothing else at the ports.
+Pins on a vertical edge are on M4 and M6, and pins on a horizontal edge on
+M5 and M7. The south-edge group lies in the centre channel between
+``u_bank1`` and ``u_bank2`` (x 143.0 to 154.8 um). The ECO revision raises
+the outside share of raster-in and ticket-out to 50% and moves the retire and
+release pins into the same channel, east of the register bus. It changes
+nothing else at the ports.
+
+The order and position of every pin are in the generated pin-order tables
+(Cuyo-ROU pin order, one for each revision and each partition, in
+``doc/pins``). ``make check-pin-orders`` holds each table to its routed
+layout and to its LEF, so you can build your pin plan from them.
+
+Partition budgets
+-----------------
+
+Every partition port is registered inside its partition, and the top times
+the paths between them. The share of the cycle that each port group takes
+inside the partition, in the channel and in the other level, and the slack
+that flat timing finds on it, are in Cuyo-ROU partition budgets. The ECO
+revision leaves them unchanged.
 
 Scan
 ----
@@ -184,35 +199,109 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. Its
-supply pins are its M7 straps, which run north and south across the whole
-L, and the chip grid must connect to them from M8. The block keeps its
-static drop within 2% of the supply measured from those pins, so the chip's
-own drop to them comes on top. Size the chip's feed for the block's current
-and macro power estimated in Cuyo-ROU plan, Power.
+supply pins are its M7 straps, a pair every 5.4 um, which run north and south
+across the whole L. The chip grid must connect to them from M8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure (run signoff-3, testbench workload, TT)
+     - base
+     - ECO
+   * - power
+     - 107.6 mW
+     - 107.6 mW
+   * - current at 0.7 V
+     - 154 mA
+     - 154 mA
+   * - static drop from the M7 pins, VDD and VSS
+     - 0.615% and 0.416%
+     - 0.615% and 0.416%
+   * - with the worst partition's own drop
+     - 0.819% and 0.629%
+     - 0.819% and 0.629%
+
+The block keeps its static drop within these figures, measured from its M7
+pins, so the chip's own drop to those pins comes on top, within the 2% that
+the specification gives each rail. The register-file macros count at 1.2 mW
+each.
 
 Hand-off views
 --------------
 
-The Makefile builds every view for both revisions, base and ECO, from a clean
-checkout.
+``make handoff`` builds the views of both revisions from the routed
+databases, into ``build/handoff/base`` and ``build/handoff/eco``, and reads
+each back once. ``make signoff`` builds them too. None of them is kept in
+the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 26 74
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the top with both partitions and the SRAM macros merged in
-   * - LEF
-     - the L outline with the notch left free, signal and supply pins, and
-       obstructions on M1 to M7 over the L
-   * - Liberty
-     - one file for each corner (SS 0.63 V 100 C, TT, FF), in mode ``func``
-   * - netlist
-     - the routed top, with each partition's routed netlist
-   * - SPEF
-     - each level at each corner, the partitions to be read under their
-       instance paths
-   * - SDC
-     - modes ``func`` and ``shift``, arranged by clock and interface
+   * - ``cuyo_rou.gds``
+     - the top with both partitions and the register-file macros merged in
+   * - ``cuyo_rou.lef``
+     - the bounding box as SIZE, every signal pin with its layer, ``VDD`` and
+       ``VSS`` on the M7 straps, and obstructions on M1 to M7 over the L
+       alone, open in a channel from each signal pin to its edge
+   * - ``cuyo_rou_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the top as a timing model in mode ``func`` (SS is 0.63 V and 100 C)
+   * - ``cuyo_rou.v``, ``epoch_bank.v``, ``slot_tracker.v``
+     - the routed netlists of the top and of each partition
+   * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the parasitics of each level at each corner
+   * - ``cuyo_rou_func.sdc``, ``cuyo_rou_shift.sdc``
+     - the constraints of each mode, written out so that they need no other
+       file (the ECO's with its 50% budgets)
+
+Read the LEF after the kit's technology LEF. The kit has one extraction rules
+file, so the three corners of a level hold the same extraction. Read the
+partitions' SPEF under their instances with ``read_spef -path``:
+``epoch_bank`` under ``u_bank0`` to ``u_bank3`` and ``slot_tracker`` under
+``u_slot_tracker``.
+
+The SDC counts each port budget from the clock arrival at a register of the
+top (``-reference_pin``) and serves the netlist. To time the model, count the
+budgets from the clock port instead, and keep the SDC's 5% derates, because
+the model's setup and hold checks include them and its clock-to-output arcs
+do not. The SS model agrees with the routed top within 1.4 ps on every
+port group (run signoff-3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - port group, base revision
+     - routed top (ps)
+     - SS model (ps)
+   * - raster inputs
+     - 461.3
+     - 461.1
+   * - ``raster_ready`` and ticket outputs
+     - 326.8
+     - 326.6
+   * - retire inputs
+     - 379.3
+     - 379.3
+   * - release outputs
+     - 213.7
+     - 213.2
+   * - register bus inputs
+     - 865.5
+     - 866.1
+   * - register bus outputs
+     - 1,010.8
+     - 1,009.4
+   * - scan inputs
+     - 169.6
+     - 168.7
+   * - scan outputs
+     - 82.0
+     - 81.5
+
+The reset inputs are bounded by one core period without clock latency, which
+the model can't express, so time ``rst_n`` and ``s_axi_aresetn`` on the
+netlist.

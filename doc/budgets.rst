@@ -1,0 +1,317 @@
+Cuyo-ROU partition budgets
+==========================
+
+Every port of ``epoch_bank`` and ``slot_tracker`` is registered inside the
+partition, and the registers at the far end are in the top, in the other
+partition or outside the block. A crossing is therefore one register-to-register path on ``clk``,
+and it gets one period of 1,142.9 ps at 875 MHz. The period is shared out
+between the partition, the channel wire and the other level, and each
+partition holds its own share with the port delays of its SDC.
+
+Shares of the period
+--------------------
+
+Each partition gives 70% of the period (800.0 ps) to the outside of every
+data port, counted from the mean clock arrival at its registers, so the
+insertion delay cancels. The outside splits into 40% for the channel wire and
+30% for the registers and logic of the other level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - share
+     - ps
+     - percent
+   * - inside the partition
+     - 342.9
+     - 30%
+   * - channel wire
+     - 457.1
+     - 40%
+   * - other level
+     - 342.9
+     - 30%
+
+The partition's own check also takes the 34 ps setup uncertainty out of its
+share, which leaves 308.9 ps. Against the estimates in Cuyo-ROU plan, Port
+budgets, the sending side needs 163 ps (a scan flop's clock to output and one
+buffer) and the receiving side 84 ps, so their margins are 145.9 ps and
+224.9 ps. The longest wire, about 270 um across the corner of the L, needs
+368 ps, 100 ps of which is skew between partitions, and leaves 89.1 ps of
+the wire's share.
+
+The release port is the exception. It runs from the tracker to the block's
+own release pins, and the top's SDC gives 45% (514.3 ps) to shader export
+outside the block. The top's wire between the tracker and the pins then has
+285.7 ps (25%).
+
+The ECO revision changes only the top. It moves the retire and release pins
+to the south edge and raises the raster and ticket budgets at the block's
+own ports, but the partitions, their SDC and their budgets are unchanged.
+
+Constraints
+-----------
+
+Every port group below is constrained in its partition's SDC by
+``set_input_delay`` or ``set_output_delay`` with ``-max 800.0`` (0.70 of the
+period) and ``-min 0``, on clock ``clk`` at the mean clock arrival of the
+partition's registers (the sign-off command's ``at_mean_arrival clk``). The
+constraint column names the port list of the SDC that takes the group. At the
+top, a path into or out of a partition is timed against the partition's
+timing view, so the top is held to what the partition leaves.
+
+``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` have the
+same 70% delays in both partitions but belong to no group, and ``clk`` has
+none.
+
+Flat slack
+----------
+
+The slack columns come from flat timing over the whole hierarchy, which
+reads every level's routed netlist and parasitics from a sign-off run. For
+each group and direction it takes the worst setup path of path group ``clk``
+through the group's pins at SS in mode ``func``, and the tables give the
+worst of the four bank copies. The slack is that of the whole path, so it is
+the margin left to both levels and the wire together. Run
+``make flat-timing`` and ``make flat-timing-eco`` with ``SIGNOFF_OUT`` set to
+the run's output folder, and read ``groups_func_SS.txt`` in each revision's
+work folder (``build/flat_timing/cuyo_rou`` and
+``build/flat_timing/cuyo_rou_eco`` by default). The file also gives each
+copy's slack and the worst path of each group. Flat timing fails when a group
+matches no pin or its paths are not timed in path group ``clk``.
+
+The figures below are from the outputs of sign-off run signoff-3, for both
+revisions. The register file has only a typical timing view, which
+flat timing reads at SS as well, so every slack here is an estimate.
+
+Epoch bank
+~~~~~~~~~~
+
+Every row is constrained in ``constraints/epoch_bank.sdc``. The slack is
+that of the worst of the four copies, which is ``u_bank3`` in every group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 14 9 9 9 19 10 10
+
+   * - group
+     - direction
+     - other level
+     - inside, ps (%)
+     - wire, ps (%)
+     - other, ps (%)
+     - constraint
+     - slack, base (ps)
+     - slack, ECO (ps)
+   * - quad (``quad_valid``, ``quad_index``, ``quad_slot``, ``quad_covered``)
+     - in
+     - top, ``u_hub``
+     - 342.9 (30)
+     - 457.1 (40)
+     - 342.9 (30)
+     - ``set_input_delay`` on ``hub_inputs``
+     - +459.4
+     - +459.2
+   * - quad credit (``quad_credit``)
+     - out
+     - top, ``u_hub``
+     - 342.9 (30)
+     - 457.1 (40)
+     - 342.9 (30)
+     - ``set_output_delay`` on ``hub_outputs``
+     - +311.3
+     - +311.3
+   * - result (``result_*``)
+     - out
+     - top, ``u_join``
+     - 342.9 (30)
+     - 457.1 (40)
+     - 342.9 (30)
+     - ``set_output_delay`` on ``hub_outputs``
+     - +334.2
+     - +333.9
+   * - retire (``retire_*``)
+     - in
+     - ``u_slot_tracker``
+     - 342.9 (30)
+     - 457.1 (40)
+     - 342.9 (30)
+     - ``set_input_delay`` on ``retire_inputs``
+     - +466.0
+     - +465.9
+   * - wake (``wake_*``)
+     - out
+     - ``u_slot_tracker``
+     - 342.9 (30)
+     - 457.1 (40)
+     - 342.9 (30)
+     - ``set_output_delay`` on ``wake_outputs``
+     - +528.3
+     - +526.8
+   * - waiter free (``waiter_free``)
+     - out
+     - top, ``u_hub``
+     - 342.9 (30)
+     - 457.1 (40)
+     - 342.9 (30)
+     - ``set_output_delay`` on ``hub_outputs``
+     - +72.2
+     - +72.3
+   * - hold limit (``cfg_hold_limit``)
+     - in
+     - top, ``u_reg_core``
+     - 342.9 (30)
+     - 457.1 (40)
+     - 342.9 (30)
+     - ``set_input_delay`` on ``hub_inputs``
+     - +558.9
+     - +558.8
+   * - status (``status_*``)
+     - out
+     - top, ``u_reg_core``
+     - 342.9 (30)
+     - 457.1 (40)
+     - 342.9 (30)
+     - ``set_output_delay`` on ``hub_outputs``
+     - +75.9
+     - +75.9
+
+Slot tracker
+~~~~~~~~~~~~
+
+Every row is constrained in ``constraints/slot_tracker.sdc``. The release
+row is also constrained at the block's own pins in
+``constraints/cuyo_rou.sdc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 14 9 9 9 19 10 10
+
+   * - group
+     - direction
+     - other level
+     - inside, ps (%)
+     - wire, ps (%)
+     - other, ps (%)
+     - constraint
+     - slack, base (ps)
+     - slack, ECO (ps)
+   * - alloc (``alloc_take``)
+     - in
+     - top, ``u_hub``
+     - 342.9 (30)
+     - 457.1 (40)
+     - 342.9 (30)
+     - ``set_input_delay`` on ``hub_inputs``
+     - +438.4
+     - +438.1
+   * - alloc (``alloc_valid``, ``alloc_slot``)
+     - out
+     - top, ``u_hub``
+     - 342.9 (30)
+     - 457.1 (40)
+     - 342.9 (30)
+     - ``set_output_delay`` on ``hub_outputs``
+     - +382.0
+     - +381.6
+   * - record (``record_*``)
+     - in
+     - top, ``u_join``
+     - 342.9 (30)
+     - 457.1 (40)
+     - 342.9 (30)
+     - ``set_input_delay`` on ``hub_inputs``
+     - +603.5
+     - +603.0
+   * - lookup (``lookup_*``)
+     - in
+     - top, ``u_retire_queue``
+     - 342.9 (30)
+     - 457.1 (40)
+     - 342.9 (30)
+     - ``set_input_delay`` on ``lookup_inputs``
+     - +640.9
+     - +636.9
+   * - entry (``entry_*``)
+     - out
+     - the four banks
+     - 342.9 (30)
+     - 457.1 (40)
+     - 342.9 (30)
+     - ``set_output_delay`` on ``entry_outputs``
+     - +466.0
+     - +465.9
+   * - wake (``wake_*``)
+     - in
+     - the four banks
+     - 342.9 (30)
+     - 457.1 (40)
+     - 342.9 (30)
+     - ``set_input_delay`` on ``wake_inputs``
+     - +528.3
+     - +526.8
+   * - release (``release_*``)
+     - out
+     - shader export, outside the block
+     - 342.9 (30)
+     - 285.7 (25)
+     - 514.3 (45)
+     - ``set_output_delay`` on ``release_outputs``, and 514.3 ps on
+       ``release_outputs`` of the top
+     - +270.3
+     - +104.3
+   * - status (``status_*``)
+     - out
+     - top, ``u_reg_core``
+     - 342.9 (30)
+     - 457.1 (40)
+     - 342.9 (30)
+     - ``set_output_delay`` on ``hub_outputs``
+     - +204.8
+     - +204.4
+
+Groups with little slack
+------------------------
+
+The bank's waiter free and status outputs have the least slack, +72.2 ps and
++75.9 ps in ``u_bank3``. On both paths the partition stays well inside its
+share, but the top's logic after the channel wire takes more than 600 ps,
+against the 342.9 ps planned for it. The figures below are from the base revision's worst path of each
+group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - part of the path (ps)
+     - waiter free
+     - status
+     - share
+   * - register to partition pin, in ``u_bank3``
+     - 173.0
+     - 210.9
+     - 342.9
+   * - channel wire and the top's logic
+     - 784.8
+     - 749.7
+     - 800.0
+   * - end register
+     - ``u_hub`` ``raster_ready``, after the credit sum
+     - ``u_reg_core`` ``hold_cycles``, after the hold counter's increment
+     -
+
+The banks' registers are also clocked about 56 ps later than the top's end
+registers (288.3 ps against 232.5 ps of insertion delay), and the path loses
+that too. No check fails on the top's share, because the top is held only to
+what the partition's timing view leaves, not to 30% of the period. If you change the hub's credit logic or the
+register core's counters, run flat timing again.
+
+The ECO's slacks differ from the base's only on paths through the top's
+changed wiring. The release group loses the most, from +270.3 ps to
++104.3 ps, because its pins move to the south edge and its wire grows. The
+design's worst flat path, at +63.1 ps in both revisions, lies inside the
+tracker and crosses no partition pin.
+
+Only setup at SS in mode ``func`` is split by group. Hold at FF and mode
+``shift`` are timed by flat timing as a whole, not group by group.
