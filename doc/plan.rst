@@ -473,8 +473,7 @@ is trimmed to 54% from the first synthesis.
 Cells are those of the first synthesis at ``WAITERS`` = 128. Utilization
 counts cells, taps and macros over the routed core, and for the top the
 partitions count as macros. The figures come from the whole sign-off runs of
-the partitions and from the top's run after its grid gained M2 rails
-(top-rails-1). The outlines add a core margin of 1.08 um to the cores that
+the partitions and of the top in run signoff-3. The outlines add a core margin of 1.08 um to the cores that
 the targets give, and the L follows from them and from the 11.88 um
 channels.
 
@@ -536,9 +535,10 @@ Port budgets
 Port budgets count from the mean clock arrival at the port registers, so
 insertion delay cancels and each budget is the period less the outside share
 and the 34 ps setup uncertainty. Every partition port is registered inside
-the partition. Each partition gives 75% of the period (857 ps) to the outside
-on every input and output, which leaves 252 ps inside it and 605 ps for the
-top between two partitions.
+the partition. Each partition gives 70% of the period (800 ps) to the outside
+on every input and output, which leaves 309 ps inside it after the setup
+uncertainty and 457 ps of channel wire between two partitions (Cuyo-ROU
+partition budgets gives each group's share and slack).
 
 The longest run between two registers is about 270 um, on the record and
 wake paths across the corner and, after the ECO, between the moved pins and
@@ -572,17 +572,17 @@ and ``BUFx4f`` repeaters (input 0.95 fF).
      - top
      - capture partition
    * - budget
-     - 252
-     - 605
-     - 252
+     - 309
+     - 457
+     - 309
    * - need, with 5% derate
      - 163 (``SDFHx1`` clock to output 115, one buffer 40)
      - 368 (wire 268, skew between partitions 100)
      - 84 (one buffer 40, setup 40)
    * - margin
+     - 146
      - 89
-     - 237
-     - 168
+     - 225
 
 The top's own ports are budgeted the same way. Figures are in ps, and the
 need is estimated from the distance between the pin and its register.
