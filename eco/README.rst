@@ -74,6 +74,7 @@ their layer, as the base's pin placer kept them. It then takes the tightest
 run of 21 such tracks, alternating between the layers, nearest the channel's
 middle on a tie. On the current base the group spans x = 152.784 to
 153.852 um, east of the register bus in a channel from 142.992 to 154.872 um.
+The generated table Cuyo-ROU pin order of the ECO revision gives every pin.
 
 Budgets
 -------
@@ -113,8 +114,7 @@ is the router's, at SS on the extracted ECO layout.
      - 84.2
 
 The partitions are not changed, and neither are their budgets. Every
-partition port keeps 70% of the period outside, as ``signoff/epoch_bank.toml``
-and ``signoff/slot_tracker.toml`` give.
+partition port keeps 70% of the period outside (Cuyo-ROU partition budgets).
 
 Limits
 ------
@@ -138,7 +138,8 @@ Limits
      - 0 new flops
    * - at most 2% of cells added or moved
      - only the 42 nets of the moved ports are repaired
-     - 80 added and 21 moved, 1.61% of the base's 6,262 cells
+     - 99 added, 21 moved and 10 resized, 1.91% of the base's 6,286 cells
+       (run signoff-3)
    * - latency bounds
      - no stage is added
      - stamp to ticket 8 cycles, retire to release 10, in the testbench's
@@ -150,6 +151,9 @@ for their new wires. No base cell was removed.
 Results
 -------
 
+The figures come from the whole sign-off runs of run signoff-3 (a clean
+checkout of commit bcf6d1e).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -158,41 +162,44 @@ Results
      - base
      - ECO
    * - setup slack, mode ``func``, SS
-     - 74.7 ps (raster and ticket at 40%)
-     - 75.1 ps
+     - +66.8 ps (raster and ticket at 40%)
+     - +66.8 ps (at 50%)
    * - hold slack, worst mode and corner
-     - 10.7 ps
-     - 11.1 ps
-   * - port skew
-     - 6.1 ps
-     - 5.8 ps
-   * - placed cells, cell area
-     - 6,262, 863.9 um2
-     - 6,342, 873.0 um2
-   * - router violations
-     - 0
-     - 0
-   * - nets routed again
-     -
-     - 122
+     - +11.9 ps
+     - +12.1 ps
+   * - flat timing over every level, setup at SS and hold at FF
+     - +63.1 ps and +9.3 ps
+     - +63.1 ps and +9.3 ps
+   * - power on the testbench's workload, TT
+     - 107.6 mW
+     - 107.6 mW
+   * - static drop, VDD and VSS
+     - 0.615% and 0.416%
+     - 0.615% and 0.416%
+   * - placed cells
+     - 6,286
+     - 6,385
+   * - DRC and LVS of the merged GDS
+     - pass
+     - pass
 
-The worst setup path of both revisions lies inside the top, away from the
-moved ports. The equivalence proof of the ECO netlist against the base netlist
-is strict, register by register, on all 1,134 flops of the top.
+The worst setup path of both revisions runs from ``u_bank3`` into the hub,
+away from the moved ports. The frozen check finds no change to the clock
+tree, the logic, the ports or the outline. ``make check-eco-budgets`` finds
+every raster and ticket port at 50% of ``clk`` in every mode and corner of
+the ECO's sign-off run. The equivalence proof of the ECO netlist against the
+base netlist is strict, register by register, on all 1,134 flops of the top.
 
 Open items
 ----------
 
-The ECO revision is not signed off yet. The kit's DRC deck finds 13 markers
-of rule V1.S.3 in it, each on vias that the base's own route placed in the
-same spots, away from the ECO's nets, so they come with the base and are
-cleared there. Power and IR drop do not run at this level in either
-revision, because the locked limits give a macro power for
-``fakeregfile_128x64``, which is placed only inside the partitions. The
-``levels`` check waits for whole runs of the partitions on their present
-layouts.
+The ECO revision passed every check of its whole sign-off run but
+``record``, which still held signoff-2's figures. The figures were recorded
+and ``record`` passes on them, but no whole run has been made since, so the
+revision has no SIGNOFF PASS line yet.
 
 Note that the 50% entries for ``raster_*`` and ``ticket_*`` in
 ``signoff/cuyo_rou_eco.toml`` come after the locked 40% entries, which bind
 first, so the ``sdc`` check holds those ports to 40% alone. The 50% budgets
-are set by ``eco/cuyo_rou_eco.sdc`` and timed under it.
+are set by ``eco/cuyo_rou_eco.sdc``, timed under it and checked by
+``make check-eco-budgets``.
