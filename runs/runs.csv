@@ -33,3 +33,7 @@ signoff-2,epoch_bank,signoff,68.0,0.0,8.1,0,0,4051,19069,26e3839
 signoff-2,slot_tracker,signoff,28.7,0.0,9.3,0,0,6205,29685,b3b3bba
 signoff-2,cuyo_rou,signoff,140.5,0.0,11.6,0,0,46625,6285,b3b3bba
 signoff-2,cuyo_rou_eco,signoff,77.4,0.0,11.6,0,0,46636,6384,b3b3bba
+signoff-3,epoch_bank,signoff,68.0,0.0,8.1,0,0,4051,19069,bcf6d1e
+signoff-3,slot_tracker,signoff,28.7,0.0,9.3,0,0,6205,29685,bcf6d1e
+signoff-3,cuyo_rou,signoff (record failed),66.8,0.0,11.9,0,0,46621,6286,bcf6d1e
+signoff-3,cuyo_rou_eco,signoff (record failed),66.8,0.0,12.1,0,0,46632,6385,bcf6d1e
