@@ -65,9 +65,14 @@ signoff-2's figures, from before the grid change::
 The figures were recorded with ``--only slack,power --record`` on the same
 layouts (commit 09bc7ec), and ``record`` then passed with ``--only
 slack,power,record`` at commit 9f8cc5f. Every other check of both runs
-passed, power and ir among them, so the design is one whole run short of
-being signed off at the top: the top and the ECO need one whole run each
-with the new record.
+passed, power and ir among them. A whole run of the top on the same build
+at commit 9f8cc5f (signoff-4) then gave::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS cuyo_rou: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ECO revision has not been run whole since, so it still lacks its
+SIGNOFF PASS line.
 
 Figures
 -------
@@ -189,8 +194,9 @@ items.
 Not checked
 -----------
 
-* The top and the ECO were not run whole again after the record was
-  renewed, so neither has a SIGNOFF PASS line.
+* The ECO was not run whole again after the record was renewed, so it has
+  no SIGNOFF PASS line. The top's whole run after the renewal (signoff-4)
+  ran on the build of signoff-3, not from a clean checkout.
 * The ECO budget check ran by hand on the run's outputs, not inside the
   script, because the script made it wait for the ECO's verdict. The script
   now waits only for the ECO's build.
