@@ -56,11 +56,27 @@ PARTITION_SOURCES := $(foreach part,$(PARTITIONS),$(addprefix $(PARTITION_DIR)/$
 $(PARTITION_SOURCES):
 	@echo "handoff: $@ is missing, build the partition with make gds-LEVEL and views-LEVEL first"; exit 1
 
+# Input keys
+# Each view depends on a key that holds the sums of its input files and its
+# settings. The key is touched only when they change, so a view is redone on
+# a change of content and never on a change of date alone.
+# Arguments: key file, input files, settings.
+STAMP := $(FLOW_DIR)/common/stamp.sh
+define input_key
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@$(STAMP) $$@ $(2) $(3)
+endef
+
+.PHONY: FORCE
+FORCE:
+
 # Views of one revision
 # Arguments: revision.
 define revision_views
 $(1)_DIR := $(HANDOFF_DIR)/$(1)
 $(1)_WORK := $(HANDOFF_WORK)/$(1)
+$(1)_KEYS := $(HANDOFF_WORK)/$(1)/keys
 $(1)_SOURCES := $(addprefix $$($(1)_SOURCE)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds)
 $(1)_VIEWS := $$(addprefix $$($(1)_DIR)/,$(LEVEL).gds $(LEVEL).lef $(LEVEL).v \
   $(addsuffix .v,$(PARTITIONS)) $(LEVEL)_func.sdc $(LEVEL)_shift.sdc \
@@ -74,52 +90,67 @@ handoff-$(1): $$($(1)_VIEWS) $$($(1)_WORK)/readback.done $$($(1)_WORK)/model_che
 	@echo "handoff: $(1) revision in $$($(1)_DIR)"
 
 # Copy the layout, the netlists and the parasitics
-$$($(1)_DIR)/$(LEVEL).gds: $$($(1)_SOURCE)/6_final.gds
+$$(eval $$(call input_key,$$($(1)_KEYS)/gds.key,$$($(1)_SOURCE)/6_final.gds))
+$$($(1)_DIR)/$(LEVEL).gds: $$($(1)_KEYS)/gds.key
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) layout"
-	cp $$< $$@
+	cp $$($(1)_SOURCE)/6_final.gds $$@
 
-$$($(1)_DIR)/$(LEVEL).v: $$($(1)_SOURCE)/6_final.v
+$$(eval $$(call input_key,$$($(1)_KEYS)/netlist.key,$$($(1)_SOURCE)/6_final.v))
+$$($(1)_DIR)/$(LEVEL).v: $$($(1)_KEYS)/netlist.key
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) netlist of $(LEVEL)"
-	cp $$< $$@
+	cp $$($(1)_SOURCE)/6_final.v $$@
 
-$$($(1)_DIR)/$(LEVEL)_%.spef: $$($(1)_SOURCE)/6_final.spef
+$$(eval $$(call input_key,$$($(1)_KEYS)/spef.key,$$($(1)_SOURCE)/6_final.spef))
+$(foreach corner,$(CORNERS),$$($(1)_DIR)/$(LEVEL)_$(corner).spef): $$($(1)_KEYS)/spef.key
 	@mkdir -p $$(@D)
-	@echo "handoff: $(1) parasitics of $(LEVEL) at $$*"
-	cp $$< $$@
+	@echo "handoff: $(1) parasitics of $(LEVEL) as $$(@F)"
+	cp $$($(1)_SOURCE)/6_final.spef $$@
 
 # Write the abstract from the routed layout
-$$($(1)_DIR)/$(LEVEL).lef: $$($(1)_SOURCE)/6_final.def scripts/write_top_lef.py
+$$(eval $$(call input_key,$$($(1)_KEYS)/lef.key,$$($(1)_SOURCE)/6_final.def scripts/write_top_lef.py,\
+  LAYERS="$(ROUTING_LAYERS)"))
+$$($(1)_DIR)/$(LEVEL).lef: $$($(1)_KEYS)/lef.key
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) abstract"
-	python3 scripts/write_top_lef.py --def $$< --layers $(ROUTING_LAYERS) --out $$@
+	python3 scripts/write_top_lef.py --def $$($(1)_SOURCE)/6_final.def --layers $(ROUTING_LAYERS) --out $$@
 
 # Resolve the constraints of each mode on the routed top
-$$($(1)_DIR)/$(LEVEL)_%.sdc: $$($(1)_SOURCE)/6_final.odb $$($(1)_SOURCE)/6_final.spef $$($(1)_SDC) \
-  $(PARTITION_SLOW_LIBS) flow/handoff/sdc.tcl
+$(foreach mode,func shift,
+$$(eval $$(call input_key,$$($(1)_KEYS)/sdc_$(mode).key,$$($(1)_SOURCE)/6_final.odb $$($(1)_SOURCE)/6_final.spef \
+  $$($(1)_SDC) $(PARTITION_SLOW_LIBS) flow/handoff/sdc.tcl,MODE=$(mode) COMMAND="$$(RUN_PNR)"))
+$$($(1)_DIR)/$(LEVEL)_$(mode).sdc: $$($(1)_KEYS)/sdc_$(mode).key
 	@mkdir -p $$(@D) $$($(1)_WORK)
-	@echo "handoff: $(1) constraints of mode $$*"
-	HANDOFF_MODE=$$* HANDOFF_DB=$$< HANDOFF_SPEF=$$($(1)_SOURCE)/6_final.spef \
+	@echo "handoff: $(1) constraints of mode $(mode)"
+	HANDOFF_MODE=$(mode) HANDOFF_DB=$$($(1)_SOURCE)/6_final.odb HANDOFF_SPEF=$$($(1)_SOURCE)/6_final.spef \
 	  HANDOFF_SDC_FILES="$$($(1)_SDC)" HANDOFF_SDC_OUT=$$@ \
-	  $$(RUN_PNR) flow/handoff/sdc.tcl 2>&1 | tee $$($(1)_WORK)/sdc_$$*.log
+	  $$(RUN_PNR) flow/handoff/sdc.tcl 2>&1 | tee $$($(1)_WORK)/sdc_$(mode).log
+)
 
 # Write the timing model of each corner, one corner in each session
-$$($(1)_DIR)/$(LEVEL)_%.lib: $$($(1)_SOURCE)/6_final.odb $$($(1)_SOURCE)/6_final.spef $$($(1)_DIR)/$(LEVEL)_func.sdc \
-  $(PARTITION_SLOW_LIBS) $(PARTITION_TYPICAL_LIBS) $(PARTITION_FAST_LIBS) flow/handoff/model.tcl
+$(foreach corner,$(CORNERS),
+$$(eval $$(call input_key,$$($(1)_KEYS)/lib_$(corner).key,$$($(1)_SOURCE)/6_final.odb $$($(1)_SOURCE)/6_final.spef \
+  $$($(1)_DIR)/$(LEVEL)_func.sdc $(PARTITION_SLOW_LIBS) $(PARTITION_TYPICAL_LIBS) $(PARTITION_FAST_LIBS) \
+  flow/handoff/model.tcl,CORNER=$(corner) LIBS="$$($(corner)_LIBS)" COMMAND="$$(RUN_PNR)"))
+$$($(1)_DIR)/$(LEVEL)_$(corner).lib: $$($(1)_KEYS)/lib_$(corner).key
 	@mkdir -p $$($(1)_WORK)
-	@echo "handoff: $(1) timing model at $$*"
-	HANDOFF_CORNER=$$* HANDOFF_DB=$$< HANDOFF_SPEF=$$($(1)_SOURCE)/6_final.spef \
-	  HANDOFF_LIB_FILES="$$($$*_LIBS)" HANDOFF_SDC=$$($(1)_DIR)/$(LEVEL)_func.sdc HANDOFF_WORK=$$($(1)_WORK) \
-	  HANDOFF_LIB_OUT=$$@ $$(RUN_PNR) flow/handoff/model.tcl 2>&1 | tee $$($(1)_WORK)/model_$$*.log
+	@echo "handoff: $(1) timing model at $(corner)"
+	HANDOFF_CORNER=$(corner) HANDOFF_DB=$$($(1)_SOURCE)/6_final.odb HANDOFF_SPEF=$$($(1)_SOURCE)/6_final.spef \
+	  HANDOFF_LIB_FILES="$$($(corner)_LIBS)" HANDOFF_SDC=$$($(1)_DIR)/$(LEVEL)_func.sdc HANDOFF_WORK=$$($(1)_WORK) \
+	  HANDOFF_LIB_OUT=$$@ $$(RUN_PNR) flow/handoff/model.tcl 2>&1 | tee $$($(1)_WORK)/model_$(corner).log
+)
 
 # Say what each view holds and how to read it
-$$($(1)_DIR)/README.txt: scripts/handoff.py
+$$(eval $$(call input_key,$$($(1)_KEYS)/readme.key,scripts/handoff.py,COPIES="$(COPIES)"))
+$$($(1)_DIR)/README.txt: $$($(1)_KEYS)/readme.key
 	@mkdir -p $$(@D)
 	python3 scripts/handoff.py readme --views $$(@D) --revision $(1) --copies $(COPIES)
 
 # Read every view back, and fail on any file or object that was not read
-$$($(1)_WORK)/readback.done: $$($(1)_VIEWS) flow/handoff/readback_views.tcl flow/handoff/readback_timing.tcl
+$$(eval $$(call input_key,$$($(1)_KEYS)/readback.key,$$($(1)_VIEWS) flow/handoff/readback_views.tcl \
+  flow/handoff/readback_timing.tcl scripts/handoff.py,COMMAND="$$(RUN_PNR)"))
+$$($(1)_WORK)/readback.done: $$($(1)_KEYS)/readback.key
 	@mkdir -p $$(@D)
 	@echo "handoff: reading back the $(1) views"
 	rm -f $$@
@@ -132,8 +163,10 @@ $$($(1)_WORK)/readback.done: $$($(1)_VIEWS) flow/handoff/readback_views.tcl flow
 	touch $$@
 
 # Time the SS model against the routed top, port group by port group
-$$($(1)_WORK)/model_check.done: $$($(1)_DIR)/$(LEVEL)_SS.lib $$($(1)_DIR)/$(LEVEL).v $$($(1)_DIR)/$(LEVEL)_SS.spef \
-  $$($(1)_DIR)/$(LEVEL)_func.sdc $(PARTITION_SLOW_LIBS) flow/handoff/port_slack.tcl scripts/handoff.py
+$$(eval $$(call input_key,$$($(1)_KEYS)/model_check.key,$$($(1)_DIR)/$(LEVEL)_SS.lib $$($(1)_DIR)/$(LEVEL).v \
+  $$($(1)_DIR)/$(LEVEL)_SS.spef $$($(1)_DIR)/$(LEVEL)_func.sdc $(PARTITION_SLOW_LIBS) flow/handoff/port_slack.tcl \
+  scripts/handoff.py,LIBS="$(SS_KIT_LIBS)" COMMAND="$$(RUN_PNR)"))
+$$($(1)_WORK)/model_check.done: $$($(1)_KEYS)/model_check.key
 	@mkdir -p $$(@D)
 	@echo "handoff: timing the $(1) model against the routed top"
 	rm -f $$@
@@ -147,15 +180,17 @@ $(foreach revision,$(REVISIONS),$(eval $(call revision_views,$(revision))))
 # Copy a partition's netlist and parasitics into a revision's folder
 # Arguments: revision, partition.
 define partition_views
-$$($(1)_DIR)/$(2).v: $(PARTITION_DIR)/$(2)/results/6_final.v
+$$(eval $$(call input_key,$$($(1)_KEYS)/$(2)_netlist.key,$(PARTITION_DIR)/$(2)/results/6_final.v))
+$$($(1)_DIR)/$(2).v: $$($(1)_KEYS)/$(2)_netlist.key
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) netlist of $(2)"
-	cp $$< $$@
+	cp $(PARTITION_DIR)/$(2)/results/6_final.v $$@
 
-$(foreach corner,$(CORNERS),$$($(1)_DIR)/$(2)_$(corner).spef): $(PARTITION_DIR)/$(2)/results/6_final.spef
+$$(eval $$(call input_key,$$($(1)_KEYS)/$(2)_spef.key,$(PARTITION_DIR)/$(2)/results/6_final.spef))
+$(foreach corner,$(CORNERS),$$($(1)_DIR)/$(2)_$(corner).spef): $$($(1)_KEYS)/$(2)_spef.key
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) parasitics of $(2) as $$(@F)"
-	cp $$< $$@
+	cp $(PARTITION_DIR)/$(2)/results/6_final.spef $$@
 endef
 $(foreach revision,$(REVISIONS),$(foreach part,$(PARTITIONS),$(eval $(call partition_views,$(revision),$(part)))))
 
