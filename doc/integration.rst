@@ -171,23 +171,38 @@ on ``scan_in[15:0]`` and ``scan_out[15:0]``, without compression.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 15 35 20 30
 
    * - chains
      - registers
-     - length (estimate)
+     - length
+     - polarity at ``scan_out``
    * - 0 to 7
      - ``u_bank0`` to ``u_bank3``, two chains each
-     - 1,600
+     - 2,052 each
+     - as shifted in
    * - 8 to 11
      - ``u_slot_tracker``
-     - 1,200
-   * - 12 to 14
+     - 998 each
+     - as shifted in
+   * - 12, 13
      - top, ``clk`` domain
-     - 700
+     - 353 each
+     - inverted
+   * - 14
+     - top, ``clk`` domain
+     - 354
+     - as shifted in
    * - 15
      - top, ``s_axi_aclk`` domain
-     - 300
+     - 68
+     - as shifted in
+
+The lengths and polarities are those that the scan shift check traced in the
+routed netlists of run signoff-3, 21,536 flops in all; the ECO revision's
+chains have the same lengths and polarities. A chain is inverted when it
+holds an odd number of inversions, such as scan flops with only an inverted
+output. Shift at least 2,052 cycles to load every chain.
 
 While ``test_mode`` is high the reset synchronizers pass the resets straight
 through, and ``scan_en`` opens every clock gate, so the SRAMs are clocked
