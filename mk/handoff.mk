@@ -162,16 +162,19 @@ $$($(1)_WORK)/readback.done: $$($(1)_KEYS)/readback.key
 	python3 scripts/handoff.py logs $$(@D)/readback_views.log $$(@D)/readback_func.log $$(@D)/readback_shift.log
 	touch $$@
 
-# Time the SS model against the routed top, port group by port group
-$$(eval $$(call input_key,$$($(1)_KEYS)/model_check.key,$$($(1)_DIR)/$(LEVEL)_SS.lib $$($(1)_DIR)/$(LEVEL).v \
-  $$($(1)_DIR)/$(LEVEL)_SS.spef $$($(1)_DIR)/$(LEVEL)_func.sdc $(PARTITION_SLOW_LIBS) flow/handoff/port_slack.tcl \
-  scripts/handoff.py,LIBS="$(SS_KIT_LIBS)" COMMAND="$$(RUN_PNR)"))
+# Time the models against the routed top, port group by port group: the SS
+# model for setup and the FF model for hold
+$$(eval $$(call input_key,$$($(1)_KEYS)/model_check.key,$$($(1)_DIR)/$(LEVEL)_SS.lib $$($(1)_DIR)/$(LEVEL)_FF.lib \
+  $$($(1)_DIR)/$(LEVEL).v $$($(1)_DIR)/$(LEVEL)_SS.spef $$($(1)_DIR)/$(LEVEL)_FF.spef $$($(1)_DIR)/$(LEVEL)_func.sdc \
+  $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) flow/handoff/port_slack.tcl scripts/handoff.py,\
+  LIBS="$(SS_KIT_LIBS)" FAST_LIBS="$(FF_KIT_LIBS)" COMMAND="$$(RUN_PNR)"))
 $$($(1)_WORK)/model_check.done: $$($(1)_KEYS)/model_check.key
 	@mkdir -p $$(@D)
 	@echo "handoff: timing the $(1) model against the routed top"
 	rm -f $$@
 	python3 scripts/handoff.py model --views $$($(1)_DIR) --revision $(1) --router "$$(RUN_PNR)" \
-	  --libs $(SS_KIT_LIBS) --partition-libs $(PARTITION_SLOW_LIBS) --work $$(@D)/model_check \
+	  --libs $(SS_KIT_LIBS) --partition-libs $(PARTITION_SLOW_LIBS) \
+	  --fast-libs $(FF_KIT_LIBS) --fast-partition-libs $(PARTITION_FAST_LIBS) --work $$(@D)/model_check \
 	  --out $$($(1)_DIR)/model_check.txt
 	touch $$@
 endef
@@ -200,6 +203,7 @@ handoff: $(addprefix handoff-,$(REVISIONS))
 # Each check fails on a broken view
 handoff-selftest: handoff-base
 	python3 scripts/handoff.py selftest --views $(base_DIR) --work $(HANDOFF_WORK)/selftest --router "$(RUN_PNR)" \
-	  --libs $(SS_KIT_LIBS) --partition-libs $(PARTITION_SLOW_LIBS)
+	  --libs $(SS_KIT_LIBS) --partition-libs $(PARTITION_SLOW_LIBS) \
+	  --fast-libs $(FF_KIT_LIBS) --fast-partition-libs $(PARTITION_FAST_LIBS)
 
 endif

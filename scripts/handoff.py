@@ -199,27 +199,31 @@ def exception_ports(sdc_text):
     return bounded - delayed
 
 
-def model_check(args):
+# Time one corner of the model against the routed top
+# Returns the lines of its table and what failed.
+def model_corner(args, corner, path_delay, libs, partition_libs):
     folder = Path(args.views)
-    work = Path(args.work)
+    work = Path(args.work) / corner
     work.mkdir(parents=True, exist_ok=True)
+    check = "setup" if path_delay == "max" else "hold"
     sdc_file = folder / f"{args.top}_func.sdc"
     sdc_text = sdc_file.read_text()
     references = sorted(set(re.findall(r"-reference_pin\s+\[get_pins\s+\{([^}]*)\}\]", sdc_text)))
     log(f"{len(references)} reference pins in {sdc_file}")
     netlist = folder / f"{args.top}.v"
     routed = {
-        "CHECK_LIB_FILES": " ".join(args.libs + args.partition_libs),
+        "CHECK_LIB_FILES": " ".join(libs + partition_libs),
         "CHECK_NETLISTS": str(netlist),
         "CHECK_TOP": args.top,
-        "CHECK_SPEF": str(folder / f"{args.top}_SS.spef"),
+        "CHECK_SPEF": str(folder / f"{args.top}_{corner}.spef"),
         "CHECK_SDC": str(sdc_file),
         "CHECK_REFERENCE_PINS": " ".join("{" + pin + "}" for pin in references),
+        "CHECK_PATH_DELAY": path_delay,
     }
 
     # Time the routed top under the hand-off constraints, and measure the
     # clock at the registers that the port budgets count from
-    budgeted_ports, arrivals = run_port_slack(args.router, "routed top at SS, hand-off SDC", routed,
+    budgeted_ports, arrivals = run_port_slack(args.router, f"routed top at {corner}, hand-off SDC", routed,
                                              work / "budgeted_ports.txt", work / "budgeted_ports.log")
 
     # Count the port budgets from the clock port, for the routed top and the
@@ -229,7 +233,7 @@ def model_check(args):
     port_sdc = work / f"{args.top}_ports.sdc"
     port_sdc.write_text(port_constraints(sdc_text, arrivals))
     routed.update(CHECK_SDC=str(port_sdc), CHECK_REFERENCE_PINS="")
-    routed_ports, _ = run_port_slack(args.router, "routed top at SS, budgets from the clock port", routed,
+    routed_ports, _ = run_port_slack(args.router, f"routed top at {corner}, budgets from the clock port", routed,
                                      work / "routed_ports.txt", work / "routed_ports.log")
 
     # Time one instance of the model under the same constraints
@@ -237,27 +241,43 @@ def model_check(args):
     wrapper_file = work / f"{wrapper}.v"
     wrapper_file.write_text(wrapper_netlist(netlist.read_text(), args.top, wrapper))
     log(f"wrapper {wrapper_file} and constraints {port_sdc} written")
-    model_ports, _ = run_port_slack(args.router, "model wrapper at SS, budgets from the clock port", {
-        "CHECK_LIB_FILES": " ".join(args.libs + [str(folder / f"{args.top}_SS.lib")]),
+    model_ports, _ = run_port_slack(args.router, f"model wrapper at {corner}, budgets from the clock port", {
+        "CHECK_LIB_FILES": " ".join(libs + [str(folder / f"{args.top}_{corner}.lib")]),
         "CHECK_NETLISTS": str(wrapper_file),
         "CHECK_TOP": wrapper,
         "CHECK_SPEF": "",
         "CHECK_SDC": str(port_sdc),
         "CHECK_REFERENCE_PINS": "",
+        "CHECK_PATH_DELAY": path_delay,
     }, work / "model_ports.txt", work / "model_ports.log")
 
-    exceptions = {port_group("input", port) for port in exception_ports(sdc_text)}
+    # The reset bound is a maximum delay alone, so only setup leaves it out
+    exceptions = {port_group("input", port) for port in exception_ports(sdc_text)} if path_delay == "max" else set()
     rows, failed = compare(worst_by_group(budgeted_ports), worst_by_group(routed_ports),
                            worst_by_group(model_ports), exceptions, args.tolerance)
-    lines = [f"Worst setup slack by port group at SS in mode func, {args.revision} revision (ps)", "",
-             table(rows), "",
-             "routed, SDC: the routed top under the hand-off SDC, with budgets counted from a register's clock pin.",
-             "routed and model: the routed top and the model under the same budgets counted from the clock port,",
-             "with each reference register's arrival added to an input delay and taken off an output delay.",
-             f"Limit: model - routed within {args.tolerance:.0f} ps."]
+    lines = [f"Worst {check} slack by port group at {corner} in mode func, {args.revision} revision (ps)", "",
+             table(rows), ""]
     for pin, (early, late) in sorted(arrivals.items()):
-        lines.append(f"Reference {pin}: early {early:.1f} ps, late {late:.1f} ps.")
-    lines.append("")
+        lines.append(f"Reference {pin} at {corner}: early {early:.1f} ps, late {late:.1f} ps.")
+    return lines, [f"{check} at {corner}: {item}" for item in failed]
+
+
+# Time the model against the routed top: setup at SS, and hold at FF where
+# the FF libraries are given
+def model_check(args):
+    checks = [("SS", "max", args.libs, args.partition_libs)]
+    if args.fast_libs:
+        checks.append(("FF", "min", args.fast_libs, args.fast_partition_libs))
+    lines = []
+    failed = []
+    for corner, path_delay, libs, partition_libs in checks:
+        corner_lines, corner_failed = model_corner(args, corner, path_delay, libs, partition_libs)
+        lines += corner_lines + [""]
+        failed += corner_failed
+    lines += ["routed, SDC: the routed top under the hand-off SDC, with budgets counted from a register's clock pin.",
+              "routed and model: the routed top and the model under the same budgets counted from the clock port,",
+              "with each reference register's arrival at that corner added to an input delay and taken off an",
+              f"output delay. Limit: model - routed within {args.tolerance:.0f} ps.", ""]
     lines.append("FAILED: " + "; ".join(failed) if failed else "PASSED: every port group within the limit")
     text = "\n".join(lines)
     Path(args.out).write_text(text + "\n")
@@ -356,8 +376,21 @@ def self_test(args):
     log("timing the FF model as the SS one")
     check = argparse.Namespace(views=str(folder), revision="selftest", top=args.top, router=args.router,
                                libs=args.libs, partition_libs=args.partition_libs, work=str(work / "fast_model_check"),
-                               out=str(work / "fast_model_check.txt"), tolerance=MODEL_TOLERANCE_PS)
+                               out=str(work / "fast_model_check.txt"), tolerance=MODEL_TOLERANCE_PS,
+                               fast_libs=None, fast_partition_libs=None)
     outcomes.append(("the FF model in place of the SS one", model_check(check) != 0))
+
+    # A model of the wrong corner for hold
+    def slow_model(folder):
+        (folder / f"{args.top}_FF.lib").unlink()
+        (folder / f"{args.top}_FF.lib").symlink_to((Path(args.views) / f"{args.top}_SS.lib").resolve())
+    folder = broken_copy(args.views, work, "slow_model", slow_model)
+    log("timing the SS model as the FF one")
+    check = argparse.Namespace(views=str(folder), revision="selftest", top=args.top, router=args.router,
+                               libs=args.libs, partition_libs=args.partition_libs, work=str(work / "slow_model_check"),
+                               out=str(work / "slow_model_check.txt"), tolerance=MODEL_TOLERANCE_PS,
+                               fast_libs=args.fast_libs, fast_partition_libs=args.fast_partition_libs)
+    outcomes.append(("the SS model in place of the FF one", model_check(check) != 0))
 
     for label, failed in outcomes:
         log(f"selftest: {label}: {'fails as it must' if failed else 'PASSED, which it must not'}")
@@ -384,7 +417,7 @@ def write_readme(folder, revision, top, copies):
         ("LEVEL_SS.spef", "parasitics of each level, and LEVEL_TT.spef, LEVEL_FF.spef"),
         (f"{top}_func.sdc", "constraints of mode func"),
         (f"{top}_shift.sdc", "constraints of mode shift"),
-        ("model_check.txt", "the SS model timed against the routed top"),
+        ("model_check.txt", "the SS model timed against the routed top for setup, and the FF model for hold"),
     ]
     width = max(len(name) for name, _ in views) + 2
     rows = []
@@ -430,13 +463,15 @@ def main():
     logs = commands.add_parser("logs", help="fail on a log line that tells of a file or object not read")
     logs.add_argument("logs", nargs="+")
 
-    model = commands.add_parser("model", help="time the top's model against the routed top at SS")
+    model = commands.add_parser("model", help="time the top's model against the routed top, setup at SS and hold at FF")
     model.add_argument("--views", required=True, help="hand-off folder of one revision")
     model.add_argument("--revision", required=True)
     model.add_argument("--top", default="cuyo_rou")
     model.add_argument("--router", required=True, help="command that runs an OpenROAD script")
     model.add_argument("--libs", nargs="+", required=True, help="the kit's libraries at SS")
     model.add_argument("--partition-libs", nargs="+", required=True, help="the partitions' views at SS")
+    model.add_argument("--fast-libs", nargs="+", help="the kit's libraries at FF, for hold")
+    model.add_argument("--fast-partition-libs", nargs="+", help="the partitions' views at FF, for hold")
     model.add_argument("--work", required=True)
     model.add_argument("--out", required=True)
     model.add_argument("--tolerance", type=float, default=MODEL_TOLERANCE_PS)
@@ -453,6 +488,8 @@ def main():
     selftest.add_argument("--router", required=True)
     selftest.add_argument("--libs", nargs="+", required=True)
     selftest.add_argument("--partition-libs", nargs="+", required=True)
+    selftest.add_argument("--fast-libs", nargs="+", required=True)
+    selftest.add_argument("--fast-partition-libs", nargs="+", required=True)
     selftest.add_argument("--work", required=True)
 
     args = parser.parse_args()
@@ -472,6 +509,8 @@ def main():
                 log(f"read failure: {failure}")
             log(f"{len(args.logs)} logs scanned, {len(failures)} read failures")
             return 1 if failures else 0
+        if args.command == "model" and bool(args.fast_libs) != bool(args.fast_partition_libs):
+            raise CheckError("--fast-libs and --fast-partition-libs go together")
         return model_check(args)
     except (CheckError, OSError) as error:
         log(f"FAILED: {error}")

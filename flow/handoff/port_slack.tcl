@@ -1,7 +1,11 @@
-# Worst setup slack of each port
+# Worst setup or hold slack of each port
 
 set_thread_count $::env(NUM_CORES)
 set label $::env(CHECK_LABEL)
+set path_delay $::env(CHECK_PATH_DELAY)
+if {$path_delay ni {max min}} {
+  error "port slack: CHECK_PATH_DELAY is $path_delay, not max or min"
+}
 puts "port slack: $label"
 
 # Read the design and its wires
@@ -36,12 +40,12 @@ proc write_worst {out direction port path_ends} {
 set out [open $::env(CHECK_OUT) w]
 set count 0
 foreach port [all_inputs -no_clocks] {
-  incr count [write_worst $out input $port [find_timing_paths -path_delay max -from $port -sort_by_slack]]
+  incr count [write_worst $out input $port [find_timing_paths -path_delay $path_delay -from $port -sort_by_slack]]
 }
 foreach port [all_outputs] {
-  incr count [write_worst $out output $port [find_timing_paths -path_delay max -to $port -sort_by_slack]]
+  incr count [write_worst $out output $port [find_timing_paths -path_delay $path_delay -to $port -sort_by_slack]]
 }
-puts "port slack: $count ports with a setup path"
+puts "port slack: $count ports with a $path_delay path"
 
 # Write the clock arrival at each reference pin of the port budgets
 foreach name $::env(CHECK_REFERENCE_PINS) {
