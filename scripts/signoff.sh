@@ -75,6 +75,7 @@ item xcheck "" sh tools/xcheck.sh build/xcheck
 
 # Build the hand-off views of both revisions and read each back
 item handoff build-cuyo_rou_eco $submake handoff
+item handoff-selftest handoff $submake handoff-selftest
 
 # Print the table
 echo
