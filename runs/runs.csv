@@ -38,3 +38,4 @@ signoff-3,slot_tracker,signoff,28.7,0.0,9.3,0,0,6205,29685,bcf6d1e
 signoff-3,cuyo_rou,signoff (record failed),66.8,0.0,11.9,0,0,46621,6286,bcf6d1e
 signoff-3,cuyo_rou_eco,signoff (record failed),66.8,0.0,12.1,0,0,46632,6385,bcf6d1e
 signoff-4,cuyo_rou,signoff,66.8,0.0,11.9,0,0,46621,6286,9f8cc5f
+signoff-5,cuyo_rou_eco,signoff,66.8,0.0,12.1,0,0,46632,6385,9f8cc5f

@@ -71,8 +71,16 @@ at commit 9f8cc5f (signoff-4) then gave::
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS cuyo_rou: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The ECO revision has not been run whole since, so it still lacks its
-SIGNOFF PASS line.
+A whole run of the ECO revision on the same build at commit 9f8cc5f
+(signoff-5, 29 minutes at 8 threads) then gave::
+
+   PASS  mutants      2 of 2 items passed, 1702 s
+   PASS  drc          3 of 3 items passed, 1742 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS cuyo_rou_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both signoff-4 and signoff-5 ran on the layouts of signoff-3, not from a
+clean checkout.
 
 Figures
 -------
@@ -194,9 +202,8 @@ items.
 Not checked
 -----------
 
-* The ECO was not run whole again after the record was renewed, so it has
-  no SIGNOFF PASS line. The top's whole run after the renewal (signoff-4)
-  ran on the build of signoff-3, not from a clean checkout.
+* The top's and the ECO's whole runs after the renewal (signoff-4 and
+  signoff-5) ran on the build of signoff-3, not from a clean checkout.
 * The ECO budget check ran by hand on the run's outputs, not inside the
   script, because the script made it wait for the ECO's verdict. The script
   now waits only for the ECO's build.
