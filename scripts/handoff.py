@@ -368,29 +368,20 @@ def self_test(args):
                           work / f"case{index}.log")
         outcomes.append((label, not read))
 
-    # A model of the wrong corner
-    def fast_model(folder):
-        (folder / f"{args.top}_SS.lib").unlink()
-        (folder / f"{args.top}_SS.lib").symlink_to((Path(args.views) / f"{args.top}_FF.lib").resolve())
-    folder = broken_copy(args.views, work, "fast_model", fast_model)
-    log("timing the FF model as the SS one")
-    check = argparse.Namespace(views=str(folder), revision="selftest", top=args.top, router=args.router,
-                               libs=args.libs, partition_libs=args.partition_libs, work=str(work / "fast_model_check"),
-                               out=str(work / "fast_model_check.txt"), tolerance=MODEL_TOLERANCE_PS,
-                               fast_libs=None, fast_partition_libs=None)
-    outcomes.append(("the FF model in place of the SS one", model_check(check) != 0))
-
-    # A model of the wrong corner for hold
-    def slow_model(folder):
-        (folder / f"{args.top}_FF.lib").unlink()
-        (folder / f"{args.top}_FF.lib").symlink_to((Path(args.views) / f"{args.top}_SS.lib").resolve())
-    folder = broken_copy(args.views, work, "slow_model", slow_model)
-    log("timing the SS model as the FF one")
-    check = argparse.Namespace(views=str(folder), revision="selftest", top=args.top, router=args.router,
-                               libs=args.libs, partition_libs=args.partition_libs, work=str(work / "slow_model_check"),
-                               out=str(work / "slow_model_check.txt"), tolerance=MODEL_TOLERANCE_PS,
-                               fast_libs=args.fast_libs, fast_partition_libs=args.fast_partition_libs)
-    outcomes.append(("the SS model in place of the FF one", model_check(check) != 0))
+    # A model of the wrong corner, for setup at SS and for hold at FF
+    def wrong_corner(name, used, given, fast_libs, fast_partition_libs):
+        def swap(folder):
+            (folder / f"{args.top}_{used}.lib").unlink()
+            (folder / f"{args.top}_{used}.lib").symlink_to((Path(args.views) / f"{args.top}_{given}.lib").resolve())
+        folder = broken_copy(args.views, work, name, swap)
+        log(f"timing the {given} model as the {used} one")
+        check = argparse.Namespace(views=str(folder), revision="selftest", top=args.top, router=args.router,
+                                   libs=args.libs, partition_libs=args.partition_libs, work=str(work / f"{name}_check"),
+                                   out=str(work / f"{name}_check.txt"), tolerance=MODEL_TOLERANCE_PS,
+                                   fast_libs=fast_libs, fast_partition_libs=fast_partition_libs)
+        outcomes.append((f"the {given} model in place of the {used} one", model_check(check) != 0))
+    wrong_corner("fast_model", "SS", "FF", None, None)
+    wrong_corner("slow_model", "FF", "SS", args.fast_libs, args.fast_partition_libs)
 
     for label, failed in outcomes:
         log(f"selftest: {label}: {'fails as it must' if failed else 'PASSED, which it must not'}")
