@@ -94,7 +94,7 @@ module tracker_slot_state import rou_pkg::*; (
   // reset so that no free slot counts as releasable.
   logic [SLOTS-1:0] joined;
   logic [SLOTS-1:0] held;
-  logic [3:0]       quads [SLOTS];
+  logic [SLOTS-1:0][3:0] quads;
 
   // arm the checks after a reset of four cycles
   // State before the first reset is arbitrary, and at power-up a reset
