@@ -890,7 +890,13 @@ RTL freeze
 ----------
 
 The RTL is frozen at the content of ``rtl/`` in commit df2cfc4. Later changes
-go through the ECO flow of the ECO plan, or start a new revision. The
+go through the ECO flow of the ECO plan, or start a new revision. One change
+has been made since, in commit 6ed990e: the tracker's per-slot quad bits
+are declared packed (``logic [SLOTS-1:0][3:0] quads``), so that the RTL
+check of sign-off no longer elaborates them as a memory of 512 words with
+1,024 ports. Synthesis gives the same netlist but for the names of the
+2,048 quad registers, and the equivalence checker proves the netlists before
+and after equal (run record signoff-3, Size of the tracker's RTL netlist). The
 outlines that the frozen RTL gives at the utilization targets are those of
 the table in Outlines: 70.848 by 119.340 um for each bank (8,455 um2),
 106.542 by 111.240 um for the tracker (11,852 um2), and an L of 55,326 um2
