@@ -52,8 +52,9 @@ item build-cuyo_rou "build-epoch_bank build-slot_tracker" $submake final-cuyo_ro
 item build-cuyo_rou_eco build-cuyo_rou $submake eco-cuyo_rou
 
 # Sign off each level, one whole run at a time
-# The tracker's rtl check alone takes over half an hour, and a second whole
-# run beside it can push it past its time-out.
+# A whole run takes up to 8 threads and, at the top, up to 26 GB in its
+# mutant proofs, so a second whole run beside it would oversubscribe the
+# machine and could push a check past its time-out.
 for level in epoch_bank slot_tracker cuyo_rou cuyo_rou_eco; do
   item signoff-$level build-$level signoff run signoff/$level.toml --out "$out/$level" -j "$jobs"
 done
