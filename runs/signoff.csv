@@ -4,37 +4,37 @@ cuyo_rou,bench_release_latency_max,10
 cuyo_rou,bench_stamps_in_per_kcycle,1000
 cuyo_rou,bench_stamps_retired_per_kcycle,1000
 cuyo_rou,bench_ticket_latency_max,8
-cuyo_rou,cell_area_um2,870.674
+cuyo_rou,cell_area_um2,877.774
 cuyo_rou,core_area_um2,71484.5
 cuyo_rou,die_area_um2,72649.9
 cuyo_rou,excepted_endpoints,756
 cuyo_rou,exceptions,8
-cuyo_rou,hold_slack_ns,0.011921
+cuyo_rou,hold_slack_ns,0.0072
 cuyo_rou,max_delays_ns,11.1429
 cuyo_rou,period_ns,1.14286
 cuyo_rou,power_mw,107.589
-cuyo_rou,setup_slack_ns,0.066751
-cuyo_rou,synth_cells,4293
+cuyo_rou,setup_slack_ns,0.148473
+cuyo_rou,synth_cells,4253
 cuyo_rou,timed_endpoints,5306
-cuyo_rou,wire_length_um,70304.9
+cuyo_rou,wire_length_um,70710.1
 cuyo_rou_eco,bench_cycles,3163
 cuyo_rou_eco,bench_release_latency_max,10
 cuyo_rou_eco,bench_stamps_in_per_kcycle,1000
 cuyo_rou_eco,bench_stamps_retired_per_kcycle,1000
 cuyo_rou_eco,bench_ticket_latency_max,8
-cuyo_rou_eco,cell_area_um2,880.807
+cuyo_rou_eco,cell_area_um2,887.558
 cuyo_rou_eco,core_area_um2,71484.5
 cuyo_rou_eco,die_area_um2,72649.9
 cuyo_rou_eco,excepted_endpoints,756
 cuyo_rou_eco,exceptions,8
-cuyo_rou_eco,hold_slack_ns,0.012059
+cuyo_rou_eco,hold_slack_ns,0.007226
 cuyo_rou_eco,max_delays_ns,11.1429
 cuyo_rou_eco,period_ns,1.14286
 cuyo_rou_eco,power_mw,107.634
-cuyo_rou_eco,setup_slack_ns,0.066811
-cuyo_rou_eco,synth_cells,4293
+cuyo_rou_eco,setup_slack_ns,0.122019
+cuyo_rou_eco,synth_cells,4253
 cuyo_rou_eco,timed_endpoints,5306
-cuyo_rou_eco,wire_length_um,75603.5
+cuyo_rou_eco,wire_length_um,75783.2
 epoch_bank,bench_cycles,3163
 epoch_bank,bench_release_latency_max,10
 epoch_bank,bench_stamps_in_per_kcycle,1000
