@@ -195,9 +195,9 @@ The change is worth making: it would bring the tracker's ``rtl`` check from
 about half an hour to seconds, take ``patience`` back to its default, and let
 the two partitions sign off side by side. The synthesized netlist should not
 change, because synthesis already reads the array by constant index. It was
-not made, because the RTL is frozen and the change needs its own proof on
-the tracker's netlist before and after. The README lists it among the open
-items.
+not made in this run, because the RTL is frozen and the change needs its
+own proof on the tracker's netlist before and after. It was made later, in
+commit 6ed990e, with that proof (run record signoff-6).
 
 Not checked
 -----------
