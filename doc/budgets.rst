@@ -81,7 +81,7 @@ work folder (``build/flat_timing/cuyo_rou`` and
 copy's slack and the worst path of each group. Flat timing fails when a group
 matches no pin or its paths are not timed in path group ``clk``.
 
-The figures below are from the outputs of sign-off run signoff-3, for both
+The figures below are from the outputs of sign-off run signoff-6, for both
 revisions. The register file has only a typical timing view, which
 flat timing reads at SS as well, so every slack here is an estimate.
 
@@ -89,7 +89,8 @@ Epoch bank
 ~~~~~~~~~~
 
 Every row is constrained in ``constraints/epoch_bank.sdc``. The slack is
-that of the worst of the four copies, which is ``u_bank3`` in every group.
+that of the worst of the four copies, which is ``u_bank3`` in every group
+but waiter free (``u_bank2``) and status (``u_bank0``).
 
 .. list-table::
    :header-rows: 1
@@ -111,8 +112,8 @@ that of the worst of the four copies, which is ``u_bank3`` in every group.
      - 457.1 (40)
      - 342.9 (30)
      - ``set_input_delay`` on ``hub_inputs``
-     - +459.4
-     - +459.2
+     - +491.9
+     - +491.5
    * - quad credit (``quad_credit``)
      - out
      - top, ``u_hub``
@@ -120,8 +121,8 @@ that of the worst of the four copies, which is ``u_bank3`` in every group.
      - 457.1 (40)
      - 342.9 (30)
      - ``set_output_delay`` on ``hub_outputs``
-     - +311.3
-     - +311.3
+     - +264.1
+     - +264.5
    * - result (``result_*``)
      - out
      - top, ``u_join``
@@ -129,8 +130,8 @@ that of the worst of the four copies, which is ``u_bank3`` in every group.
      - 457.1 (40)
      - 342.9 (30)
      - ``set_output_delay`` on ``hub_outputs``
-     - +334.2
-     - +333.9
+     - +392.9
+     - +393.2
    * - retire (``retire_*``)
      - in
      - ``u_slot_tracker``
@@ -138,8 +139,8 @@ that of the worst of the four copies, which is ``u_bank3`` in every group.
      - 457.1 (40)
      - 342.9 (30)
      - ``set_input_delay`` on ``retire_inputs``
-     - +466.0
-     - +465.9
+     - +419.4
+     - +418.0
    * - wake (``wake_*``)
      - out
      - ``u_slot_tracker``
@@ -147,8 +148,8 @@ that of the worst of the four copies, which is ``u_bank3`` in every group.
      - 457.1 (40)
      - 342.9 (30)
      - ``set_output_delay`` on ``wake_outputs``
-     - +528.3
-     - +526.8
+     - +522.5
+     - +520.9
    * - waiter free (``waiter_free``)
      - out
      - top, ``u_hub``
@@ -156,8 +157,8 @@ that of the worst of the four copies, which is ``u_bank3`` in every group.
      - 457.1 (40)
      - 342.9 (30)
      - ``set_output_delay`` on ``hub_outputs``
-     - +72.2
-     - +72.3
+     - +153.4
+     - +153.7
    * - hold limit (``cfg_hold_limit``)
      - in
      - top, ``u_reg_core``
@@ -165,8 +166,8 @@ that of the worst of the four copies, which is ``u_bank3`` in every group.
      - 457.1 (40)
      - 342.9 (30)
      - ``set_input_delay`` on ``hub_inputs``
-     - +558.9
-     - +558.8
+     - +556.5
+     - +555.9
    * - status (``status_*``)
      - out
      - top, ``u_reg_core``
@@ -174,8 +175,8 @@ that of the worst of the four copies, which is ``u_bank3`` in every group.
      - 457.1 (40)
      - 342.9 (30)
      - ``set_output_delay`` on ``hub_outputs``
-     - +75.9
-     - +75.9
+     - +196.1
+     - +196.9
 
 Slot tracker
 ~~~~~~~~~~~~
@@ -204,8 +205,8 @@ row is also constrained at the block's own pins in
      - 457.1 (40)
      - 342.9 (30)
      - ``set_input_delay`` on ``hub_inputs``
-     - +438.4
-     - +438.1
+     - +577.7
+     - +577.2
    * - alloc (``alloc_valid``, ``alloc_slot``)
      - out
      - top, ``u_hub``
@@ -213,8 +214,8 @@ row is also constrained at the block's own pins in
      - 457.1 (40)
      - 342.9 (30)
      - ``set_output_delay`` on ``hub_outputs``
-     - +382.0
-     - +381.6
+     - +361.5
+     - +361.7
    * - record (``record_*``)
      - in
      - top, ``u_join``
@@ -222,8 +223,8 @@ row is also constrained at the block's own pins in
      - 457.1 (40)
      - 342.9 (30)
      - ``set_input_delay`` on ``hub_inputs``
-     - +603.5
-     - +603.0
+     - +625.6
+     - +625.5
    * - lookup (``lookup_*``)
      - in
      - top, ``u_retire_queue``
@@ -231,8 +232,8 @@ row is also constrained at the block's own pins in
      - 457.1 (40)
      - 342.9 (30)
      - ``set_input_delay`` on ``lookup_inputs``
-     - +640.9
-     - +636.9
+     - +648.6
+     - +647.2
    * - entry (``entry_*``)
      - out
      - the four banks
@@ -240,8 +241,8 @@ row is also constrained at the block's own pins in
      - 457.1 (40)
      - 342.9 (30)
      - ``set_output_delay`` on ``entry_outputs``
-     - +466.0
-     - +465.9
+     - +419.4
+     - +418.0
    * - wake (``wake_*``)
      - in
      - the four banks
@@ -249,8 +250,8 @@ row is also constrained at the block's own pins in
      - 457.1 (40)
      - 342.9 (30)
      - ``set_input_delay`` on ``wake_inputs``
-     - +528.3
-     - +526.8
+     - +522.5
+     - +520.9
    * - release (``release_*``)
      - out
      - shader export, outside the block
@@ -259,8 +260,8 @@ row is also constrained at the block's own pins in
      - 514.3 (45)
      - ``set_output_delay`` on ``release_outputs``, and 514.3 ps on
        ``release_outputs`` of the top
-     - +270.3
-     - +104.3
+     - +274.4
+     - +152.4
    * - status (``status_*``)
      - out
      - top, ``u_reg_core``
@@ -268,17 +269,19 @@ row is also constrained at the block's own pins in
      - 457.1 (40)
      - 342.9 (30)
      - ``set_output_delay`` on ``hub_outputs``
-     - +204.8
-     - +204.4
+     - +262.2
+     - +261.9
 
 Groups with little slack
 ------------------------
 
-The bank's waiter free and status outputs have the least slack, +72.2 ps and
-+75.9 ps in ``u_bank3``. On both paths the partition stays well inside its
-share, but the top's logic after the channel wire takes more than 600 ps,
-against the 342.9 ps planned for it. The figures below are from the base revision's worst path of each
-group.
+The bank's waiter free and status outputs have the least slack, +153.4 ps
+in ``u_bank2`` and +196.1 ps in ``u_bank0`` (signoff-6). On both paths the
+partition stays well inside its share, but the top's logic after the channel
+wire takes more than its 342.9 ps. The split below was read from the base
+revision's worst path of each group in run signoff-3, when these paths ran
+from ``u_bank3`` at +72.2 ps and +75.9 ps; signoff-6's top was placed anew
+and its paths were not split again.
 
 .. list-table::
    :header-rows: 1
@@ -301,17 +304,18 @@ group.
      - ``u_reg_core`` ``hold_cycles``, after the hold counter's increment
      -
 
-The banks' registers are also clocked about 56 ps later than the top's end
-registers (288.3 ps against 232.5 ps of insertion delay), and the path loses
-that too. No check fails on the top's share, because the top is held only to
+The banks' registers are also clocked later than the top's end registers
+(in signoff-3 about 56 ps: 288.3 ps against 232.5 ps of insertion delay; in
+signoff-6 the levels' mean arrivals are 255.0 ps at the top and 273.4 to
+283.6 ps in the banks), and the path loses that too. No check fails on the top's share, because the top is held only to
 what the partition's timing view leaves, not to 30% of the period. If you change the hub's credit logic or the
 register core's counters, run flat timing again.
 
 The ECO's slacks differ from the base's only on paths through the top's
-changed wiring. The release group loses the most, from +270.3 ps to
-+104.3 ps, because its pins move to the south edge and its wire grows. The
-design's worst flat path, at +63.1 ps in both revisions, lies inside the
-tracker and crosses no partition pin.
+changed wiring. The release group loses the most, from +274.4 ps to
++152.4 ps, because its pins move to the south edge and its wire grows. The
+design's worst flat path, at +51.2 ps in both revisions (signoff-6), lies
+inside the tracker and crosses no partition pin.
 
 Only setup at SS in mode ``func`` is split by group. Hold at FF and mode
 ``shift`` are timed by flat timing as a whole, not group by group.

@@ -199,7 +199,7 @@ on ``scan_in[15:0]`` and ``scan_out[15:0]``, without compression.
      - as shifted in
 
 The lengths and polarities are those that the scan shift check traced in the
-routed netlists of run signoff-3, 21,536 flops in all; the ECO revision's
+routed netlists of run signoff-6, 21,536 flops in all; the ECO revision's
 chains have the same lengths and polarities. A chain is inverted when it
 holds an odd number of inversions, such as scan flops with only an inverted
 output. Shift at least 2,052 cycles to load every chain.
@@ -221,21 +221,21 @@ across the whole L. The chip grid must connect to them from M8.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - figure (run signoff-3, testbench workload, TT)
+   * - figure (run signoff-6, testbench workload, TT)
      - base
      - ECO
    * - power
-     - 107.6 mW
-     - 107.6 mW
+     - 107.4 mW
+     - 107.5 mW
    * - current at 0.7 V
      - 154 mA
      - 154 mA
    * - static drop from the M7 pins, VDD and VSS
-     - 0.615% and 0.416%
-     - 0.615% and 0.416%
+     - 0.611% and 0.416%
+     - 0.611% and 0.416%
    * - with the worst partition's own drop
-     - 0.819% and 0.629%
-     - 0.819% and 0.629%
+     - 0.815% and 0.629%
+     - 0.815% and 0.629%
 
 The block keeps its static drop within these figures, measured from its M7
 pins, so the chip's own drop to those pins comes on top, within the 2% that
@@ -282,40 +282,60 @@ The SDC counts each port budget from the clock arrival at a register of the
 top (``-reference_pin``) and serves the netlist. To time the model, count the
 budgets from the clock port instead, and keep the SDC's 5% derates, because
 the model's setup and hold checks include them and its clock-to-output arcs
-do not. The SS model agrees with the routed top within 1.4 ps on every
-port group (run signoff-3):
+do not. The SS model agrees with the routed top within 1.8 ps of setup
+slack, and the FF model within 1.4 ps of hold slack, on every port group
+(run signoff-6, ``model_check.txt`` of the base revision; in the ECO
+revision within 1.9 ps and 1.5 ps):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 32 17 17 17 17
 
    * - port group, base revision
-     - routed top (ps)
-     - SS model (ps)
+     - setup, routed top (ps)
+     - setup, SS model (ps)
+     - hold, routed top (ps)
+     - hold, FF model (ps)
    * - raster inputs
-     - 461.3
-     - 461.1
+     - 442.4
+     - 442.6
+     - 17.2
+     - 17.1
    * - ``raster_ready`` and ticket outputs
-     - 326.8
-     - 326.6
+     - 326.9
+     - 326.3
+     - 46.7
+     - 46.7
    * - retire inputs
-     - 379.3
-     - 379.3
+     - 409.9
+     - 410.0
+     - 19.6
+     - 19.5
    * - release outputs
-     - 213.7
-     - 213.2
+     - 209.7
+     - 209.2
+     - 69.5
+     - 69.5
    * - register bus inputs
-     - 865.5
-     - 866.1
+     - 836.1
+     - 837.1
+     - 18.6
+     - 17.2
    * - register bus outputs
-     - 1,010.8
-     - 1,009.4
+     - 998.7
+     - 996.9
+     - 65.7
+     - 66.9
    * - scan inputs
-     - 169.6
-     - 168.7
+     - 204.2
+     - 203.3
+     - 36.7
+     - 36.7
    * - scan outputs
-     - 82.0
-     - 81.5
+     - 140.6
+     - 140.1
+     - 98.8
+     - 99.9
 
 The reset inputs are bounded by one core period without clock latency, which
 the model can't express, so time ``rst_n`` and ``s_axi_aresetn`` on the

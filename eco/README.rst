@@ -129,7 +129,7 @@ Limits
    * - the clock tree is frozen
      - no clock tree cell or clock net can be sized, removed or buffered,
        and each is locked in place
-     - no change to 73 clock tree cells
+     - no change to 104 clock tree cells (run signoff-6)
    * - no flop moves
      - registers are held and locked like the clock tree
      - no change to 1,139 registers and clock gates
@@ -138,8 +138,8 @@ Limits
      - 0 new flops
    * - at most 2% of cells added or moved
      - only the 42 nets of the moved ports are repaired
-     - 99 added, 21 moved and 10 resized, 1.91% of the base's 6,286 cells
-       (run signoff-3)
+     - 85 added, 21 moved and 10 resized, 106 cells new, moved or resized,
+       1.67% of the base's 6,349 cells (run signoff-6)
    * - latency bounds
      - no stage is added
      - stamp to ticket 8 cycles, retire to release 10, in the testbench's
@@ -151,8 +151,8 @@ for their new wires. No base cell was removed.
 Results
 -------
 
-The figures come from the whole sign-off runs of run signoff-3 (a clean
-checkout of commit bcf6d1e).
+The figures come from the whole sign-off runs of run signoff-6 (a clean
+checkout of commit 90709bd).
 
 .. list-table::
    :header-rows: 1
@@ -162,41 +162,44 @@ checkout of commit bcf6d1e).
      - base
      - ECO
    * - setup slack, mode ``func``, SS
-     - +66.8 ps (raster and ticket at 40%)
-     - +66.8 ps (at 50%)
-   * - hold slack, worst mode and corner
-     - +11.9 ps
-     - +12.1 ps
+     - +148.5 ps (raster and ticket at 40%)
+     - +122.0 ps (at 50%)
+   * - hold or removal slack, worst mode and corner
+     - +7.2 ps
+     - +7.2 ps
    * - flat timing over every level, setup at SS and hold at FF
-     - +63.1 ps and +9.3 ps
-     - +63.1 ps and +9.3 ps
+     - +51.2 ps and +7.2 ps
+     - +51.2 ps and +7.2 ps
    * - power on the testbench's workload, TT
-     - 107.6 mW
-     - 107.6 mW
+     - 107.4 mW
+     - 107.5 mW
    * - static drop, VDD and VSS
-     - 0.615% and 0.416%
-     - 0.615% and 0.416%
+     - 0.611% and 0.416%
+     - 0.611% and 0.416%
    * - placed cells
-     - 6,286
-     - 6,385
+     - 6,349
+     - 6,434
    * - DRC and LVS of the merged GDS
      - pass
      - pass
 
-The worst setup path of both revisions runs from ``u_bank3`` into the hub,
-away from the moved ports. The frozen check finds no change to the clock
+The base's worst setup path runs from ``u_bank2`` into the hub, away from
+the moved ports, and is the ECO's worst register-to-register path too
+(+148.9 ps). The ECO's least setup figure is the moved output
+``release_slot[3]`` under its budget. The least hold figure of both is a
+removal check of ``s_axi_aresetn`` in mode shift (run record signoff-6). The frozen check finds no change to the clock
 tree, the logic, the ports or the outline. ``make check-eco-budgets`` finds
 every raster and ticket port at 50% of ``clk`` in every mode and corner of
 the ECO's sign-off run. The equivalence proof of the ECO netlist against the
-base netlist is strict, register by register, on all 1,134 flops of the top.
+base netlist (``make equiv-eco``, on the layouts of run signoff-6) is
+strict, register by register, with the five partitions compared at their
+pins, and finds no difference.
 
 Open items
 ----------
 
-The ECO revision passed every check of its whole sign-off run but
-``record``, which still held signoff-2's figures. The figures were recorded
-and ``record`` passes on them, but no whole run has been made since, so the
-revision has no SIGNOFF PASS line yet.
+The ECO revision has SIGNOFF PASS, 31 passed, in run signoff-6. What stays
+open is its budgets' check:
 
 Note that the 50% entries for ``raster_*`` and ``ticket_*`` in
 ``signoff/cuyo_rou_eco.toml`` come after the locked 40% entries, which bind

@@ -39,3 +39,7 @@ signoff-3,cuyo_rou,signoff (record failed),66.8,0.0,11.9,0,0,46621,6286,bcf6d1e
 signoff-3,cuyo_rou_eco,signoff (record failed),66.8,0.0,12.1,0,0,46632,6385,bcf6d1e
 signoff-4,cuyo_rou,signoff,66.8,0.0,11.9,0,0,46621,6286,9f8cc5f
 signoff-5,cuyo_rou_eco,signoff,66.8,0.0,12.1,0,0,46632,6385,9f8cc5f
+signoff-6,epoch_bank,signoff,68.0,0.0,8.1,0,0,4085,19069,90709bd
+signoff-6,slot_tracker,signoff,37.7,0.0,10.4,0,0,6257,29829,90709bd
+signoff-6,cuyo_rou,signoff,148.5,0.0,7.2,0,0,46633,6349,90709bd
+signoff-6,cuyo_rou_eco,signoff,122.0,0.0,7.2,0,0,46642,6434,90709bd
