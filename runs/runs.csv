@@ -43,3 +43,4 @@ signoff-6,epoch_bank,signoff,68.0,0.0,8.1,0,0,4085,19069,90709bd
 signoff-6,slot_tracker,signoff,37.7,0.0,10.4,0,0,6257,29829,90709bd
 signoff-6,cuyo_rou,signoff,148.5,0.0,7.2,0,0,46633,6349,90709bd
 signoff-6,cuyo_rou_eco,signoff,122.0,0.0,7.2,0,0,46642,6434,90709bd
+ci-6,all,ci,,,,,,,,9a8346c
