@@ -12,7 +12,7 @@ cuyo_rou,exceptions,8
 cuyo_rou,hold_slack_ns,0.0072
 cuyo_rou,max_delays_ns,11.1429
 cuyo_rou,period_ns,1.14286
-cuyo_rou,power_mw,107.589
+cuyo_rou,power_mw,107.449
 cuyo_rou,setup_slack_ns,0.148473
 cuyo_rou,synth_cells,4253
 cuyo_rou,timed_endpoints,5306
@@ -30,7 +30,7 @@ cuyo_rou_eco,exceptions,8
 cuyo_rou_eco,hold_slack_ns,0.007226
 cuyo_rou_eco,max_delays_ns,11.1429
 cuyo_rou_eco,period_ns,1.14286
-cuyo_rou_eco,power_mw,107.634
+cuyo_rou_eco,power_mw,107.491
 cuyo_rou_eco,setup_slack_ns,0.122019
 cuyo_rou_eco,synth_cells,4253
 cuyo_rou_eco,timed_endpoints,5306
@@ -57,15 +57,15 @@ slot_tracker,bench_release_latency_max,10
 slot_tracker,bench_stamps_in_per_kcycle,1000
 slot_tracker,bench_stamps_retired_per_kcycle,1000
 slot_tracker,bench_ticket_latency_max,8
-slot_tracker,cell_area_um2,3957.36
+slot_tracker,cell_area_um2,3954.77
 slot_tracker,core_area_um2,11386
 slot_tracker,die_area_um2,11851.7
 slot_tracker,excepted_endpoints,0
 slot_tracker,exceptions,2
-slot_tracker,hold_slack_ns,0.009275
+slot_tracker,hold_slack_ns,0.010355
 slot_tracker,period_ns,1.14286
-slot_tracker,power_mw,25.5997
-slot_tracker,setup_slack_ns,0.028653
+slot_tracker,power_mw,25.4499
+slot_tracker,setup_slack_ns,0.03765
 slot_tracker,synth_cells,26079
 slot_tracker,timed_endpoints,17150
-slot_tracker,wire_length_um,218099
+slot_tracker,wire_length_um,219837
