@@ -251,6 +251,15 @@ Against signoff-2's margins, setup is the same or better at every level. Hold
 is the same or better in the partitions, and lower at the top and in the ECO
 (+7.2 against +11.6 ps) on the test-mode removal path read above.
 
+Record
+------
+
+``runs/signoff.csv`` was renewed from this run's build with ``--record`` and
+``--only size,placement,routing,power,slack,exceptions,constrained``, one
+level at a time. Checked again with ``record`` added and without
+``--record``, it passed 13 of 13 items for the tracker and 14 of 14 for the
+top.
+
 Not checked
 -----------
 
