@@ -7,6 +7,11 @@ you can verify the block from it. Cycle counts refer to rising edges of ``clk``.
 An edge at which a handshake is sampled complete is the transfer edge, and the
 transfer edge is counted as edge 1.
 
+Two steppings of the design exist. Stepping A0 is release 1.1. Stepping A1
+(release 1.2) adds the error stop (see `Error stop`_), a metal-only change of
+A0's routed top. Where a row or a paragraph holds for one stepping only, it
+names it; everything else holds for both.
+
 Operation
 ---------
 
@@ -159,8 +164,9 @@ both high. ``raster_valid`` may rise and fall freely, and the stamp fields are
 read only at a transfer. ``raster_ready`` is low while ``rst_n`` is low, until
 the table clear after a core reset has finished (see `Resets`_), while the
 ingress enable (``CTRL.INGRESS_EN``) is 0, while a hash key change waits to be
-applied, and when any internal credit (free slots, bank input queues, waiter
-entries) is exhausted.
+applied, in stepping A1 while the error stop holds it (see `Error stop`_), and
+when any internal credit (free slots, bank input queues, waiter entries) is
+exhausted.
 
 A stamp with ``raster_quad_mask`` of zero is legal. It takes a slot, gets a
 ticket with all four ready bits set, and must be retired like any other stamp.
@@ -259,13 +265,13 @@ takes several cycles of both clocks.
    * - 0x000
      - ``ID``
      - RO
-     - 0x524F5501
-     - block identifier
+     - A0: 0x524F5501, A1: 0x524F5502
+     - block identifier, which also names the stepping
    * - 0x004
      - ``CTRL``
      - RW
      - 0x00000003
-     - [0] ``INGRESS_EN``: 0 holds ``raster_ready`` low. [1] ``COUNT_EN``: 1 lets ``STALL_CYCLES`` and ``HOLD_CYCLES`` count
+     - [0] ``INGRESS_EN``: 0 holds ``raster_ready`` low. [1] ``COUNT_EN``: 1 lets ``STALL_CYCLES`` and ``HOLD_CYCLES`` count. [2] ``ERROR_STOP`` (A1 only; in A0 it reads 0 and ignores writes): 1 holds ``raster_ready`` low while ``ERROR_LAST[31]`` is 1 (see `Error stop`_)
    * - 0x008
      - ``HASH_KEY``
      - RW
@@ -329,6 +335,74 @@ Hold limit changes
 A new ``HOLD_LIMIT`` takes effect in every bank within 4 cycles of the write
 reaching the ``clk`` domain. Quads already ticketed are not affected. A quad in a
 hold register is compared with the new limit from then on.
+
+Error stop
+~~~~~~~~~~
+
+Stepping A1 only. With ``CTRL.ERROR_STOP`` at 1, the unit stops taking stamps
+by itself once a retire has been rejected, so that no stamp takes a ticket
+against counters that may be wrong. While ``ERROR_STOP`` is 1 and
+``ERROR_LAST[31]`` is 1, ``raster_ready`` is low, exactly as when
+``INGRESS_EN`` is 0. Stamps already taken, tickets, retires, releases, credits
+and the register bus go on as before, and ``STALL_CYCLES`` counts the cycles
+held by the stop like any other stall (``raster_valid`` high and
+``raster_ready`` low, while ``COUNT_EN``).
+
+The edges, for a rejected retire whose transfer edge is *n*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - event
+     - edges
+   * - rejected retire, ``ERROR_STOP`` at 1
+     - ``ERROR_LAST[31]`` becomes 1 at edge *n* + 4 (the tracker's lookup, the
+       error check, the tracker's status and the register file). ``raster_ready``
+       is sampled low at every edge from *n* + 6 on, for as long as both bits
+       stay 1. At edge *n* + 5 and before, it is what it would be with
+       ``ERROR_STOP`` at 0, so a stamp can still transfer at *n* + 5. Counted
+       from the edge at which ``ERROR_LAST[31]`` becomes 1, ``raster_ready`` is
+       low from the second edge after it.
+   * - ``ERROR_LAST`` cleared by a write, or ``ERROR_STOP`` written to 0, carried
+       out in the ``clk`` domain at edge *c*
+     - ``raster_ready`` is still sampled low at edge *c* + 1, and may be sampled
+       high again from edge *c* + 2 on, if nothing else holds it low. A read of
+       ``ERROR_LAST`` or ``CTRL`` carried out at *c* + 1 or later returns the new
+       value.
+   * - ``ERROR_STOP`` written to 1 at edge *w* while ``ERROR_LAST[31]`` is
+       already 1
+     - ``raster_ready`` is sampled low at every edge from *w* + 2 on. At edge
+       *w* + 1 it is what it would be without the write. The write's response
+       (``s_axi_bvalid``) is given later than edge *w* + 2, so from the edge at
+       which the response transfers, ``raster_ready`` is low.
+   * - ``ERROR_STOP`` written to 1 while ``ERROR_LAST[31]`` is 0
+     - no effect on ``raster_ready`` until a retire is rejected; the first
+       row then applies
+   * - a retire rejected at the edge at which a write clears ``ERROR_LAST``
+     - the clear wins, as in stepping A0: the retire is neither counted in
+       ``ERROR_COUNT`` nor recorded in ``ERROR_LAST``, so ``ERROR_LAST[31]``
+       stays 0 and ingress does not stop for it. Here "rejected at the edge"
+       means that its ``ERROR_LAST`` update (edge *n* + 4 above) falls on the
+       edge at which the clearing write is carried out
+   * - ``INGRESS_EN`` at 0 together with the stop
+     - ``raster_ready`` is low while either holds it low; clearing one leaves
+       the other in force
+   * - a written hash key waiting to be applied (``STATUS.KEY_PENDING``)
+     - the same: either holds ``raster_ready`` low. The stop does not hold the
+       key back, since the key waits only for live slots and for the stamps
+       between the raster register and the tracker, which drain under the stop
+   * - ``rst_n``
+     - clears ``ERROR_STOP`` and ``ERROR_LAST``, so the stop ends with the
+       reset, and ``raster_ready`` then follows `Table clear`_
+   * - ``s_axi_aresetn``
+     - clears neither bit: the stop stays in force through a register bus
+       reset, as every other register value does
+
+With ``ERROR_STOP`` at 0, stepping A1 behaves at every port as stepping A0,
+cycle for cycle, except for the value read from ``ID``. Writes of bit 2 of
+``CTRL`` are ignored only in A0, so software that writes 1 there expecting no
+effect sees the stop in A1.
 
 Resets
 ------
