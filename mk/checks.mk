@@ -9,7 +9,8 @@ KIT_LEFS := $(addprefix $(KIT_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_
 PARTITION_COPIES := u_bank0=epoch_bank u_bank1=epoch_bank u_bank2=epoch_bank u_bank3=epoch_bank u_slot_tracker=slot_tracker
 
 .PHONY: check-floorplan check-targets check-targets-eco check-flat-clock check-selftests flat-timing flat-timing-eco \
-  flat-timing-selftest check-eco-budgets
+  flat-timing-selftest check-eco-budgets check-targets-a1 check-targets-eco-a1 flat-timing-a1 flat-timing-eco-a1 \
+  check-eco-budgets-a1
 
 # Floorplan and scan targets of every level's final layout
 check-floorplan:
@@ -29,6 +30,15 @@ check-targets:
 # The IR split of the ECO revision
 check-targets-eco:
 	python3 scripts/check_targets.py ir $(SIGNOFF_OUT)/cuyo_rou_eco/report.json \
+	  $(SIGNOFF_OUT)/epoch_bank/report.json $(SIGNOFF_OUT)/slot_tracker/report.json
+
+# The IR split of stepping A1 in both revisions
+check-targets-a1:
+	python3 scripts/check_targets.py ir $(SIGNOFF_OUT)/cuyo_rou_a1/report.json \
+	  $(SIGNOFF_OUT)/epoch_bank/report.json $(SIGNOFF_OUT)/slot_tracker/report.json
+
+check-targets-eco-a1:
+	python3 scripts/check_targets.py ir $(SIGNOFF_OUT)/cuyo_rou_eco_a1/report.json \
 	  $(SIGNOFF_OUT)/epoch_bank/report.json $(SIGNOFF_OUT)/slot_tracker/report.json
 
 # Insertion delay at SS over the whole hierarchy, from sign-off's netlists and parasitics
@@ -64,6 +74,18 @@ flat-timing-eco:
 	  --spef cuyo_rou=$(call flat_spef,cuyo_rou_eco,build/eco/results) $(FLAT_COPIES) \
 	  --sdc constraints/cuyo_rou.sdc eco/cuyo_rou_eco.sdc
 
+# Stepping A1 of both revisions, on the databases of the metal-only change
+flat-timing-a1:
+	python3 scripts/flat_timing.py --work $(FLAT_TIMING_WORK)/cuyo_rou_a1 --threads $(FLAT_THREADS) \
+	  $(FLAT_PARTITIONS) $(call flat_netlist,cuyo_rou_a1,build/a1/base/results) \
+	  --spef cuyo_rou=$(call flat_spef,cuyo_rou_a1,build/a1/base/results) $(FLAT_COPIES)
+
+flat-timing-eco-a1:
+	python3 scripts/flat_timing.py --work $(FLAT_TIMING_WORK)/cuyo_rou_eco_a1 --threads $(FLAT_THREADS) \
+	  $(FLAT_PARTITIONS) $(call flat_netlist,cuyo_rou_eco_a1,build/a1/eco/results) \
+	  --spef cuyo_rou=$(call flat_spef,cuyo_rou_eco_a1,build/a1/eco/results) $(FLAT_COPIES) \
+	  --sdc constraints/cuyo_rou.sdc eco/cuyo_rou_eco.sdc
+
 # Time the broken two-level cases
 flat-timing-selftest:
 	python3 scripts/flat_timing.py --selftest --work $(FLAT_TIMING_WORK) --threads $(FLAT_THREADS)
@@ -73,6 +95,11 @@ flat-timing-selftest:
 # the effective SDC of every mode and corner of the ECO's sign-off run.
 check-eco-budgets:
 	python3 scripts/check_eco_budgets.py --timing $(SIGNOFF_OUT)/cuyo_rou_eco/timing --def build/eco/results/6_final.def
+
+# The same budgets on the ECO revision's stepping A1
+check-eco-budgets-a1:
+	python3 scripts/check_eco_budgets.py --timing $(SIGNOFF_OUT)/cuyo_rou_eco_a1/timing \
+	  --def build/a1/eco/results/6_final.def
 
 # Each own check fails on its broken case
 check-selftests:

@@ -1,6 +1,6 @@
 # Hand-off views
 
-.PHONY: handoff handoff-base handoff-eco handoff-selftest
+.PHONY: handoff handoff-base handoff-eco handoff-selftest handoff-a1 handoff-base_a1 handoff-eco_a1
 
 ifndef HANDOFF_VIEWS
 
@@ -8,7 +8,7 @@ ifndef HANDOFF_VIEWS
 # The views need the platform's settings, which stay out of the main make file.
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f mk/handoff.mk HANDOFF_VIEWS=1
 
-handoff handoff-base handoff-eco handoff-selftest:
+handoff handoff-base handoff-eco handoff-selftest handoff-a1 handoff-base_a1 handoff-eco_a1:
 	+$(HANDOFF_MAKE) $@
 
 else
@@ -49,6 +49,21 @@ base_SDC := $(SDC_FILE)
 eco_SDC := $(SDC_FILE) eco/cuyo_rou_eco.sdc
 base_BUILD := make gds-$(LEVEL)
 eco_BUILD := make eco-$(LEVEL)
+
+# Stepping A1 of both revisions, each with its A0 revision's constraints
+# The README of an A1 folder is that of the revision it was made from,
+# because the hand-off script describes the base and the ECO alone.
+A1_REVISIONS := base_a1 eco_a1
+base_a1_SOURCE := build/a1/base/results
+eco_a1_SOURCE := build/a1/eco/results
+base_a1_SDC := $(base_SDC)
+eco_a1_SDC := $(eco_SDC)
+base_a1_BUILD := make a1-$(LEVEL)
+eco_a1_BUILD := make a1-$(LEVEL)_eco
+base_README := base
+eco_README := eco
+base_a1_README := base
+eco_a1_README := eco
 
 # Stop with the target that builds a missing database
 PARTITION_SOURCES := $(foreach part,$(PARTITIONS),$(addprefix $(PARTITION_DIR)/$(part)/results/, \
@@ -142,10 +157,11 @@ $$($(1)_DIR)/$(LEVEL)_$(corner).lib: $$($(1)_KEYS)/lib_$(corner).key
 )
 
 # Say what each view holds and how to read it
-$$(eval $$(call input_key,$$($(1)_KEYS)/readme.key,scripts/handoff.py,COPIES="$(COPIES)"))
+$$(eval $$(call input_key,$$($(1)_KEYS)/readme.key,scripts/handoff.py,COPIES="$(COPIES)" \
+  REVISION=$$($(1)_README)))
 $$($(1)_DIR)/README.txt: $$($(1)_KEYS)/readme.key
 	@mkdir -p $$(@D)
-	python3 scripts/handoff.py readme --views $$(@D) --revision $(1) --copies $(COPIES)
+	python3 scripts/handoff.py readme --views $$(@D) --revision $$($(1)_README) --copies $(COPIES)
 
 # Read every view back, and fail on any file or object that was not read
 $$(eval $$(call input_key,$$($(1)_KEYS)/readback.key,$$($(1)_VIEWS) flow/handoff/readback_views.tcl \
@@ -178,7 +194,7 @@ $$($(1)_WORK)/model_check.done: $$($(1)_KEYS)/model_check.key
 	  --out $$($(1)_DIR)/model_check.txt
 	touch $$@
 endef
-$(foreach revision,$(REVISIONS),$(eval $(call revision_views,$(revision))))
+$(foreach revision,$(REVISIONS) $(A1_REVISIONS),$(eval $(call revision_views,$(revision))))
 
 # Copy a partition's netlist and parasitics into a revision's folder
 # Arguments: revision, partition.
@@ -195,10 +211,13 @@ $(foreach corner,$(CORNERS),$$($(1)_DIR)/$(2)_$(corner).spef): $$($(1)_KEYS)/$(2
 	@echo "handoff: $(1) parasitics of $(2) as $$(@F)"
 	cp $(PARTITION_DIR)/$(2)/results/6_final.spef $$@
 endef
-$(foreach revision,$(REVISIONS),$(foreach part,$(PARTITIONS),$(eval $(call partition_views,$(revision),$(part)))))
+$(foreach revision,$(REVISIONS) $(A1_REVISIONS),$(foreach part,$(PARTITIONS),$(eval $(call partition_views,$(revision),$(part)))))
 
 handoff: $(addprefix handoff-,$(REVISIONS))
 	@echo "handoff: views of $(REVISIONS) in $(HANDOFF_DIR)"
+
+handoff-a1: $(addprefix handoff-,$(A1_REVISIONS))
+	@echo "handoff: views of $(A1_REVISIONS) in $(HANDOFF_DIR)"
 
 # Each check fails on a broken view
 handoff-selftest: handoff-base

@@ -61,6 +61,18 @@ step signoff-slot_tracker verdict '^SIGNOFF (PASS|OPEN|PARTIAL)' \
 step signoff-epoch_bank verdict '^SIGNOFF (PASS|OPEN|PARTIAL)' \
   signoff run signoff/epoch_bank.toml --only $items --out $out/epoch_bank -j 3 &
 
+# Stepping A1: patched sources, design descriptions and the testbench
+# Each run takes about a minute at 2 threads, so the lane ends well before
+# the top's mutant proofs. A1's mutants are left to make signoff.
+(
+  background_lane
+  step a1-src make a1-src
+  for config in cuyo_rou_a1 cuyo_rou_eco_a1; do
+    step signoff-$config verdict '^SIGNOFF (PASS|OPEN|PARTIAL)' \
+      signoff run signoff/$config.toml --only lock,design,bench --out $out/$config -j 2
+  done
+) &
+
 # Reference model and the checks on their broken cases
 (
   background_lane

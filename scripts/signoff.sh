@@ -47,11 +47,40 @@ item build-epoch_bank "" $submake final-epoch_bank gds-epoch_bank views-epoch_ba
 item build-slot_tracker "" $submake final-slot_tracker gds-slot_tracker views-slot_tracker &
 wait
 
-# Build the top and the ECO revision on it
+# Build the top, the ECO revision and stepping A1 of both
+# A1's synthesis reads the partitions' views, and its metal-only change
+# starts from each revision's final database.
 item build-cuyo_rou "build-epoch_bank build-slot_tracker" $submake final-cuyo_rou gds-cuyo_rou
 item build-cuyo_rou_eco build-cuyo_rou $submake eco-cuyo_rou
+item a1-src "" $submake a1-src
+item synth-a1 "a1-src build-epoch_bank build-slot_tracker" $submake synth-a1
+item build-cuyo_rou_a1 build-cuyo_rou $submake a1-cuyo_rou
+item build-cuyo_rou_eco_a1 build-cuyo_rou_eco $submake a1-cuyo_rou_eco
 
-# Sign off each level, one whole run at a time
+# Run the checks that need only the builds, beside the sign-off runs
+# These take one to three threads each and yield to the sign-off runs, which
+# hold 8 threads, so the machine's 15 cores are not oversubscribed.
+(
+  renice -n 10 -p $BASHPID > /dev/null
+  item check-floorplan build-cuyo_rou $submake check-floorplan
+  for level in epoch_bank slot_tracker cuyo_rou; do
+    item scan-$level build-$level $submake scan-$level
+  done
+  item scan-cuyo_rou_eco build-cuyo_rou_eco $submake scan-cuyo_rou \
+    SCAN_NETLIST=build/eco/results/6_final.v SCAN_WORK=build/work_scan/eco
+  item scan-cuyo_rou_a1 build-cuyo_rou_a1 $submake scan-cuyo_rou \
+    SCAN_NETLIST=build/a1/base/results/6_final.v SCAN_WORK=build/work_scan/a1_base
+  item scan-cuyo_rou_eco_a1 build-cuyo_rou_eco_a1 $submake scan-cuyo_rou \
+    SCAN_NETLIST=build/a1/eco/results/6_final.v SCAN_WORK=build/work_scan/a1_eco
+  item xcheck "" sh tools/xcheck.sh build/xcheck
+  item equiv-eco build-cuyo_rou_eco $submake equiv-eco
+  item handoff build-cuyo_rou_eco $submake handoff
+  item handoff-selftest handoff $submake handoff-selftest
+  item handoff-a1 "build-cuyo_rou_a1 build-cuyo_rou_eco_a1" $submake handoff-a1
+) &
+build_lane=$!
+
+# Sign off each level of A0, one whole run at a time
 # A whole run takes up to 8 threads and, at the top, up to 26 GB in its
 # mutant proofs, so a second whole run beside it would oversubscribe the
 # machine and could push a check past its time-out.
@@ -59,30 +88,36 @@ for level in epoch_bank slot_tracker cuyo_rou cuyo_rou_eco; do
   item signoff-$level build-$level signoff run signoff/$level.toml --out "$out/$level" -j "$jobs"
 done
 
-# Run the project's own checks on the layouts and on sign-off's outputs
-item check-floorplan build-cuyo_rou $submake check-floorplan
-item check-targets build-cuyo_rou $submake check-targets SIGNOFF_OUT="$out"
-item check-targets-eco build-cuyo_rou_eco $submake check-targets-eco SIGNOFF_OUT="$out"
-item check-eco-budgets build-cuyo_rou_eco $submake check-eco-budgets SIGNOFF_OUT="$out"
-item check-flat-clock build-cuyo_rou $submake check-flat-clock SIGNOFF_OUT="$out"
-item flat-timing build-cuyo_rou $submake flat-timing FLAT_SOURCE=signoff SIGNOFF_OUT="$out"
-item flat-timing-eco build-cuyo_rou_eco $submake flat-timing-eco FLAT_SOURCE=signoff SIGNOFF_OUT="$out"
-for level in epoch_bank slot_tracker cuyo_rou; do
-  item scan-$level build-$level $submake scan-$level
-done
-item scan-cuyo_rou_eco build-cuyo_rou_eco $submake scan-cuyo_rou \
-  SCAN_NETLIST=build/eco/results/6_final.v SCAN_WORK=build/work_scan/eco
-item xcheck "" sh tools/xcheck.sh build/xcheck
+# Run A0's own checks on sign-off's outputs, beside A1's sign-off runs
+(
+  renice -n 10 -p $BASHPID > /dev/null
+  item check-targets build-cuyo_rou $submake check-targets SIGNOFF_OUT="$out"
+  item check-targets-eco build-cuyo_rou_eco $submake check-targets-eco SIGNOFF_OUT="$out"
+  item check-eco-budgets build-cuyo_rou_eco $submake check-eco-budgets SIGNOFF_OUT="$out"
+  item check-flat-clock build-cuyo_rou $submake check-flat-clock SIGNOFF_OUT="$out"
+  item flat-timing build-cuyo_rou $submake flat-timing FLAT_SOURCE=signoff SIGNOFF_OUT="$out"
+  item flat-timing-eco build-cuyo_rou_eco $submake flat-timing-eco FLAT_SOURCE=signoff SIGNOFF_OUT="$out"
+) &
+a0_lane=$!
 
-# Build the hand-off views of both revisions and read each back
-item handoff build-cuyo_rou_eco $submake handoff
-item handoff-selftest handoff $submake handoff-selftest
+# Sign off stepping A1 of each revision, one whole run at a time
+for level in cuyo_rou_a1 cuyo_rou_eco_a1; do
+  item signoff-$level "a1-src synth-a1 build-$level" signoff run signoff/$level.toml --out "$out/$level" -j "$jobs"
+done
+
+# Run A1's own checks on sign-off's outputs
+item check-targets-a1 build-cuyo_rou_a1 $submake check-targets-a1 SIGNOFF_OUT="$out"
+item check-targets-eco-a1 build-cuyo_rou_eco_a1 $submake check-targets-eco-a1 SIGNOFF_OUT="$out"
+item check-eco-budgets-a1 build-cuyo_rou_eco_a1 $submake check-eco-budgets-a1 SIGNOFF_OUT="$out"
+item flat-timing-a1 build-cuyo_rou_a1 $submake flat-timing-a1 FLAT_SOURCE=signoff SIGNOFF_OUT="$out" &
+item flat-timing-eco-a1 build-cuyo_rou_eco_a1 $submake flat-timing-eco-a1 FLAT_SOURCE=signoff SIGNOFF_OUT="$out" &
+wait
 
 # Print the table
 echo
-printf '%-20s %-8s %8s  %s\n' item verdict minutes note
+printf '%-24s %-8s %8s  %s\n' item verdict minutes note
 while read -r name verdict minutes note; do
-  printf '%-20s %-8s %8s  %s\n' "$name" "$verdict" "$minutes" "$note"
+  printf '%-24s %-8s %8s  %s\n' "$name" "$verdict" "$minutes" "$note"
 done < "$table"
 failed=$(awk '$2 != "pass"' "$table" | wc -l)
 echo "$failed of $(wc -l < "$table") items failed, table in $table"
