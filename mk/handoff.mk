@@ -51,8 +51,6 @@ base_BUILD := make gds-$(LEVEL)
 eco_BUILD := make eco-$(LEVEL)
 
 # Stepping A1 of both revisions, each with its A0 revision's constraints
-# The README of an A1 folder is that of the revision it was made from,
-# because the hand-off script describes the base and the ECO alone.
 A1_REVISIONS := base_a1 eco_a1
 base_a1_SOURCE := build/a1/base/results
 eco_a1_SOURCE := build/a1/eco/results
@@ -60,10 +58,6 @@ base_a1_SDC := $(base_SDC)
 eco_a1_SDC := $(eco_SDC)
 base_a1_BUILD := make a1-$(LEVEL)
 eco_a1_BUILD := make a1-$(LEVEL)_eco
-base_README := base
-eco_README := eco
-base_a1_README := base
-eco_a1_README := eco
 
 # Stop with the target that builds a missing database
 PARTITION_SOURCES := $(foreach part,$(PARTITIONS),$(addprefix $(PARTITION_DIR)/$(part)/results/, \
@@ -157,11 +151,10 @@ $$($(1)_DIR)/$(LEVEL)_$(corner).lib: $$($(1)_KEYS)/lib_$(corner).key
 )
 
 # Say what each view holds and how to read it
-$$(eval $$(call input_key,$$($(1)_KEYS)/readme.key,scripts/handoff.py,COPIES="$(COPIES)" \
-  REVISION=$$($(1)_README)))
+$$(eval $$(call input_key,$$($(1)_KEYS)/readme.key,scripts/handoff.py,COPIES="$(COPIES)"))
 $$($(1)_DIR)/README.txt: $$($(1)_KEYS)/readme.key
 	@mkdir -p $$(@D)
-	python3 scripts/handoff.py readme --views $$(@D) --revision $$($(1)_README) --copies $(COPIES)
+	python3 scripts/handoff.py readme --views $$(@D) --revision $(1) --copies $(COPIES)
 
 # Read every view back, and fail on any file or object that was not read
 $$(eval $$(call input_key,$$($(1)_KEYS)/readback.key,$$($(1)_VIEWS) flow/handoff/readback_views.tcl \

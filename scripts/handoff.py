@@ -392,6 +392,10 @@ REVISIONS = {
     "base": "the base revision, on today's floorplan",
     "eco": ("the ECO revision, with retire and release on the south edge and 50% budgets on the "
             "raster inputs and the raster_ready and ticket outputs"),
+    "base_a1": ("stepping A1 of the base revision, the metal-only change that adds CTRL.ERROR_STOP "
+                "to the base revision's A0 layout, with the same pins and budgets"),
+    "eco_a1": ("stepping A1 of the ECO revision, the metal-only change that adds CTRL.ERROR_STOP "
+               "to the ECO revision's A0 layout, with the same pins and 50% budgets"),
 }
 
 
