@@ -121,22 +121,24 @@ set load(read_2) [start_iterm _06774_/A1]
 # cells it joins (reads), by the driver of an A0 signal (source:SIGNAL), or
 # beside the gate of another function (spare:NAME). The next state lies far
 # from the register file, so the CTRL write enable and data reach it through
-# spare buffers by their drivers, which keep the slew at their A0 loads.
+# spare buffers by their drivers, which keep the slew at their A0 loads, and
+# ERROR_STOP goes back to the corner through a spare buffer by the flop.
 set functions {
   id_bit_0        NOR2  {read_0_n word_0}                load:read_0    reads
   id_bit_1_n      INV   {read_1_term}                    id_bit_1_n     reads
   id_bit_1        NOR2  {id_bit_1_n word_0}              load:read_1    reads
   ctrl_word_n     NAND2 {words_0_3 word_1_of_4}          ctrl_word_n    reads
-  ctrl_bit_2      NOR2  {ctrl_word_n stop_n}             ctrl_bit_2     reads
+  ctrl_bit_2      NOR2  {ctrl_word_n stop_far}           ctrl_bit_2     reads
   read_2_n        NOR2  {read_2 ctrl_bit_2}              read_2_n       reads
   read_2_new      INV   {read_2_n}                       load:read_2    reads
-  stop            INV   {stop_n}                         stop           reads
+  stop            INV   {stop_far}                       stop           reads
   ingress_stop_n  NAND2 {stop error_seen}                ingress_stop_n reads
   ingress_allow_n NAND2 {ingress_enable ingress_stop_n}  load:ingress   reads
   enable_far      BUF   {write_enable}                   enable_far     source:write_enable
   data_far        BUF   {data_n}                         data_far       source:data_n
   stop_hold       NOR2  {stop_n enable_far}              stop_hold      source:write_enable
   enable_far_n    INV   {enable_far}                     enable_far_n   spare:stop_hold
+  stop_far        BUF   {stop_n}                         stop_far       spare:stop_hold
   stop_write      NOR2  {data_far enable_far_n}          stop_write     spare:stop_hold
   stop_next_n     NOR2  {stop_hold stop_write}           stop_next_n    spare:stop_hold
   stop_next       NOR2  {reset stop_next_n}              flop:D         spare:stop_hold
