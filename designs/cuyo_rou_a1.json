@@ -58,7 +58,9 @@
     "files": [
       "build/a1/src/tb/cuyo_rou_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/a1/src/tb"
+    ],
     "data": [
       "tests/cases"
     ],

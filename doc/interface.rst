@@ -358,7 +358,8 @@ The edges, for a rejected retire whose transfer edge is *n*:
      - edges
    * - rejected retire, ``ERROR_STOP`` at 1
      - ``ERROR_LAST[31]`` becomes 1 at edge *n* + 4 (the tracker's lookup, the
-       error check, the tracker's status and the register file). ``raster_ready``
+       error check, the tracker's status and the register file), the edge at
+       which ``ERROR_COUNT`` counts the retire. ``raster_ready``
        is sampled low at every edge from *n* + 6 on, for as long as both bits
        stay 1. At edge *n* + 5 and before, it is what it would be with
        ``ERROR_STOP`` at 0, so a stamp can still transfer at *n* + 5. Counted
@@ -367,7 +368,8 @@ The edges, for a rejected retire whose transfer edge is *n*:
    * - ``ERROR_LAST`` cleared by a write, or ``ERROR_STOP`` written to 0, carried
        out in the ``clk`` domain at edge *c*
      - ``raster_ready`` is still sampled low at edge *c* + 1, and may be sampled
-       high again from edge *c* + 2 on, if nothing else holds it low. A read of
+       high again from edge *c* + 2 on, if nothing else holds it low. The
+       write's response is given later than edge *c* + 2. A read of
        ``ERROR_LAST`` or ``CTRL`` carried out at *c* + 1 or later returns the new
        value.
    * - ``ERROR_STOP`` written to 1 at edge *w* while ``ERROR_LAST[31]`` is
@@ -380,11 +382,12 @@ The edges, for a rejected retire whose transfer edge is *n*:
      - no effect on ``raster_ready`` until a retire is rejected; the first
        row then applies
    * - a retire rejected at the edge at which a write clears ``ERROR_LAST``
-     - the clear wins, as in stepping A0: the retire is neither counted in
-       ``ERROR_COUNT`` nor recorded in ``ERROR_LAST``, so ``ERROR_LAST[31]``
-       stays 0 and ingress does not stop for it. Here "rejected at the edge"
-       means that its ``ERROR_LAST`` update (edge *n* + 4 above) falls on the
-       edge at which the clearing write is carried out
+     - the clear wins, as in stepping A0: the retire is not recorded in
+       ``ERROR_LAST``, so ``ERROR_LAST[31]`` stays 0 and ingress does not stop
+       for it. ``ERROR_COUNT`` counts it, as in A0, since the write clears
+       ``ERROR_LAST`` alone. Here "rejected at the edge" means that its
+       ``ERROR_LAST`` update (edge *n* + 4 above) falls on the edge at which the
+       clearing write is carried out
    * - ``INGRESS_EN`` at 0 together with the stop
      - ``raster_ready`` is low while either holds it low; clearing one leaves
        the other in force

@@ -15,6 +15,11 @@ CREDIT_LATENCY = 4
 FIRST_READY_EDGE = 136
 FIRST_CREDIT_EDGES = (140, 141)
 
+# A rejected retire reaches ERROR_LAST this many edges after its transfer,
+# and raster_ready follows the error stop of stepping A1 two edges later.
+ERROR_RECORD_EDGES = 4
+STOP_EDGES = 2
+
 OKAY = 0
 SLVERR = 2
 
@@ -72,10 +77,15 @@ class Stamp:
         return max(edges) if edges else None
 
 
+STEPPING_IDS = {"A0": 0x524F5501, "A1": 0x524F5502}
+CTRL_FIELDS = {"A0": 0x3, "A1": 0x7}
+ERROR_STOP = 0x4
+
+
 class Registers:
     """Register map as seen on the register bus."""
 
-    ID = 0x524F5501
+    ID = STEPPING_IDS["A0"]
     NAMES = {
         0x000: "ID", 0x004: "CTRL", 0x008: "HASH_KEY", 0x00C: "HOLD_LIMIT",
         0x010: "STATUS", 0x014: "STALL_CYCLES", 0x018: "HOLD_CYCLES",
@@ -83,7 +93,12 @@ class Registers:
     }
     WRITE_CLEARS = ("STALL_CYCLES", "HOLD_CYCLES", "ERROR_COUNT", "ERROR_LAST")
 
-    def __init__(self):
+    def __init__(self, stepping="A0"):
+        if stepping not in STEPPING_IDS:
+            raise ValueError(f"no stepping {stepping}")
+        self.stepping = stepping
+        self.id = STEPPING_IDS[stepping]
+        self.ctrl_fields = CTRL_FIELDS[stepping]
         self.reset()
 
     def reset(self):
@@ -108,7 +123,7 @@ class Registers:
         if name is None:
             return SLVERR
         if name == "CTRL":
-            self.ctrl = self.merge(self.ctrl, data, strobe) & 0x3
+            self.ctrl = self.merge(self.ctrl, data, strobe) & self.ctrl_fields
         elif name == "HASH_KEY":
             self.hash_key = self.merge(self.hash_key, data, strobe) & 0x7FF
         elif name == "HOLD_LIMIT":
@@ -123,7 +138,7 @@ class Registers:
         if name is None:
             return SLVERR, 0
         values = {
-            "ID": self.ID, "CTRL": self.ctrl, "HASH_KEY": self.hash_key,
+            "ID": self.id, "CTRL": self.ctrl, "HASH_KEY": self.hash_key,
             "HOLD_LIMIT": self.hold_limit, "STATUS": status,
             "STALL_CYCLES": self.stall_cycles, "HOLD_CYCLES": self.hold_cycles,
             "ERROR_COUNT": self.error_count, "ERROR_LAST": self.error_last,
@@ -139,6 +154,10 @@ class Registers:
         if self.ctrl & 2:
             self.hold_cycles = min(self.hold_cycles + 1, 0xFFFFFFFF)
 
+    @property
+    def error_stop(self):
+        return bool(self.ctrl & ERROR_STOP)
+
     def count_error(self, kind, slot):
         self.error_count = min(self.error_count + 1, 0xFFFF)
         self.error_last = (1 << 31) | (kind << 16) | (slot & 0x1FF)
@@ -149,11 +168,16 @@ class RouModel:
 
     Events must arrive in edge order, and within one edge every retire
     before every stamp, because a stamp sees the retires of its own edge.
+    Registers show the state after every event given so far. Only the error
+    stop of stepping A1 is timed to the edge, and it needs register writes
+    given through write_register with the edge at which the clk domain
+    carries them out.
     """
 
-    def __init__(self, waiters=WAITERS):
+    def __init__(self, waiters=WAITERS, stepping="A0"):
         self.waiters = waiters
-        self.registers = Registers()
+        self.stepping = stepping
+        self.registers = Registers(stepping)
         self.reset()
 
     # core reset
@@ -168,6 +192,9 @@ class RouModel:
         self.edge = 0
         self.registers.reset()
         self.key = 0
+        self.error_records = []
+        self.error_clears = []
+        self.stop_writes = [(-1, False)]
 
     def _advance(self, edge):
         if edge < self.edge:
@@ -195,9 +222,58 @@ class RouModel:
         if self.live_slots() == 0:
             self.key = self.registers.hash_key
 
+    # register write carried out in the clk domain at the edge
+    def write_register(self, edge, address, data, strobe=0xF):
+        self._advance(edge)
+        response = self.registers.write(address, data, strobe)
+        name = Registers.NAMES.get(address & 0xFFC)
+        if name == "CTRL":
+            self.stop_writes.append((edge, self.registers.error_stop))
+        elif name == "HASH_KEY":
+            self.apply_key()
+        elif name == "ERROR_LAST":
+            self.error_clears.append(edge)
+            self._replay_errors(edge, "error_last")
+        elif name == "ERROR_COUNT":
+            self._replay_errors(edge, "error_count")
+        return response
+
+    # A clear wins over a record at its own edge, but the registers already
+    # hold records that land after it, so those are written again.
+    def _replay_errors(self, edge, name):
+        setattr(self.registers, name, 0)
+        for record, kind, slot in self.error_records:
+            if record <= edge:
+                continue
+            if name == "error_count":
+                self.registers.error_count = min(self.registers.error_count + 1, 0xFFFF)
+            else:
+                self.registers.error_last = (1 << 31) | (kind << 16) | (slot & 0x1FF)
+
+    def _error_seen_after(self, edge):
+        cleared = max((clear for clear in self.error_clears if clear <= edge), default=None)
+        return any(record <= edge and (cleared is None or record > cleared)
+                   for record, _, _ in self.error_records)
+
+    def _error_stop_after(self, edge):
+        value = False
+        for write_edge, written in self.stop_writes:
+            if write_edge <= edge:
+                value = written
+        return value
+
+    # raster_ready held low by the error stop at this edge
+    def ingress_stopped(self, edge):
+        if self.stepping == "A0":
+            return False
+        state_edge = edge - STOP_EDGES
+        return self._error_stop_after(state_edge) and self._error_seen_after(state_edge)
+
     # stamp transfer
     def stamp(self, edge, x, y, mask):
         self._advance(edge)
+        if self.ingress_stopped(edge):
+            raise ProtocolError(f"stamp at edge {edge} while the error stop holds raster_ready low")
         index = stamp_index(x, y, self.key)
         stamp = Stamp(len(self.stamps), edge, x, y, mask & 0xF, index)
         for q in range(QUADS):
@@ -234,16 +310,20 @@ class RouModel:
         if stamp is None:
             if self.unticketed:
                 raise ProtocolError(f"slot {slot} may be free or not yet ticketed")
-            self.registers.count_error(KIND_FREE, slot)
+            self._count_error(edge, KIND_FREE, slot)
             return KIND_FREE, []
         if not stamp.all_ready and stamp.release_edge is None:
-            self.registers.count_error(KIND_NOT_RELEASED, slot)
+            self._count_error(edge, KIND_NOT_RELEASED, slot)
             return KIND_NOT_RELEASED, []
         return self._retire(edge, stamp)
 
     def _reject(self, kind, stamp):
-        self.registers.count_error(kind, stamp.slot if stamp.slot is not None else 0)
+        self._count_error(self.edge, kind, stamp.slot if stamp.slot is not None else 0)
         return kind, []
+
+    def _count_error(self, edge, kind, slot):
+        self.registers.count_error(kind, slot)
+        self.error_records.append((edge + ERROR_RECORD_EDGES, kind, slot))
 
     def _retire(self, edge, stamp):
         woken = []

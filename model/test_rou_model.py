@@ -7,6 +7,10 @@ import sys
 from rou_model import (KIND_FREE, KIND_NONE, KIND_NOT_RELEASED, OKAY, SLVERR,
                        ProtocolError, Registers, RouModel, stamp_index)
 
+CTRL = 0x004
+ERROR_COUNT = 0x01C
+ERROR_LAST = 0x020
+
 MODEL_DIR = pathlib.Path(__file__).resolve().parent
 
 
@@ -217,6 +221,128 @@ def test_count_enable_stops_counters():
     registers.count_hold()
     assert registers.stall_cycles == 0
     assert registers.hold_cycles == 0
+
+
+def stopped_edges(model, first, last):
+    return [edge for edge in range(first, last + 1) if model.ingress_stopped(edge)]
+
+
+def armed_model():
+    model = RouModel(stepping="A1")
+    model.write_register(5, CTRL, 0x7)
+    return model
+
+
+def test_a1_id_and_error_stop_read_back():
+    registers = Registers("A1")
+    assert registers.read(0x000) == (OKAY, 0x524F5502)
+    assert registers.read(CTRL) == (OKAY, 0x3)
+    registers.write(CTRL, 0xFFFFFFFF)
+    assert registers.read(CTRL) == (OKAY, 0x7)
+    registers.write(CTRL, 0x0, 0xE)
+    assert registers.read(CTRL) == (OKAY, 0x7)
+    registers.write(CTRL, 0x3)
+    assert registers.read(CTRL) == (OKAY, 0x3)
+    assert not registers.error_stop
+
+
+def test_a0_ignores_error_stop():
+    model = RouModel()
+    assert model.registers.read(0x000) == (OKAY, 0x524F5501)
+    model.write_register(5, CTRL, 0x7)
+    assert model.registers.read(CTRL) == (OKAY, 0x3)
+    model.retire_slot(20, 9)
+    assert stopped_edges(model, 20, 60) == []
+    model.stamp(30, 1, 1, 0xF)
+
+
+def test_unknown_stepping_is_refused():
+    try:
+        RouModel(stepping="B0")
+    except ValueError:
+        return
+    assert False
+
+
+def test_a1_stop_off_leaves_ingress_alone():
+    model = RouModel(stepping="A1")
+    model.retire_slot(20, 9)
+    assert model.registers.error_last >> 31
+    assert stopped_edges(model, 20, 60) == []
+
+
+def test_a1_rejected_retire_stops_from_n_plus_6():
+    model = armed_model()
+    model.retire_slot(20, 9)
+    assert stopped_edges(model, 20, 40) == list(range(26, 41))
+    model.stamp(25, 1, 1, 0xF)
+    assert raises(model.stamp, 26, 2, 2, 0xF)
+
+
+def test_a1_clear_lifts_the_stop_two_edges_later():
+    model = armed_model()
+    model.retire_slot(20, 9)
+    model.write_register(50, ERROR_LAST, 0)
+    assert stopped_edges(model, 40, 60) == list(range(40, 52))
+    model.stamp(52, 1, 1, 0xF)
+
+
+def test_a1_error_stop_written_to_0_lifts_the_stop():
+    model = armed_model()
+    model.retire_slot(20, 9)
+    model.write_register(50, CTRL, 0x3)
+    assert stopped_edges(model, 40, 60) == list(range(40, 52))
+    assert model.registers.error_last >> 31
+
+
+def test_a1_error_stop_written_with_error_set():
+    model = RouModel(stepping="A1")
+    model.retire_slot(20, 9)
+    model.write_register(40, CTRL, 0x7)
+    assert stopped_edges(model, 20, 50) == list(range(42, 51))
+
+
+def test_a1_clear_at_the_record_edge_wins():
+    model = armed_model()
+    model.retire_slot(20, 9)
+    model.write_register(24, ERROR_LAST, 0x1234)
+    assert model.registers.error_last == 0
+    assert model.registers.error_count == 1
+    assert stopped_edges(model, 20, 60) == []
+
+
+def test_a1_record_after_the_clear_stands():
+    model = armed_model()
+    model.retire_slot(20, 9)
+    model.write_register(23, ERROR_LAST, 0)
+    assert model.registers.error_last == (1 << 31) | (KIND_FREE << 16) | 9
+    assert stopped_edges(model, 20, 40) == list(range(26, 41))
+
+
+def test_a1_record_before_the_clear_stops_briefly():
+    model = armed_model()
+    model.retire_slot(20, 9)
+    model.write_register(25, ERROR_LAST, 0)
+    assert model.registers.error_last == 0
+    assert stopped_edges(model, 20, 40) == [26]
+
+
+def test_a1_count_clear_keeps_later_records():
+    model = armed_model()
+    model.retire_slot(20, 9)
+    model.retire_slot(21, 10)
+    model.write_register(24, ERROR_COUNT, 0)
+    assert model.registers.error_count == 1
+    assert stopped_edges(model, 20, 30) == list(range(26, 31))
+
+
+def test_a1_core_reset_ends_the_stop():
+    model = armed_model()
+    model.retire_slot(20, 9)
+    model.reset()
+    assert model.registers.read(CTRL) == (OKAY, 0x3)
+    assert model.registers.error_last == 0
+    assert stopped_edges(model, 0, 40) == []
 
 
 def test_cases_are_current():
