@@ -150,3 +150,86 @@ slots in use, retires of free, unticketed and unreleased slots, a hash key
 write with live slots, the register crossing under either reset in each
 cycle of its handshake, and the change from scan shift to functional mode.
 It found no fault there beyond what the specification had to settle.
+
+Change request A1
+-----------------
+
+Stepping A1 adds ``CTRL.ERROR_STOP`` in metal alone (Cuyo-ROU interface,
+Error stop). Its change request was read against the requirements and the
+released design of release 1.1, for ordinary operation, limits and mode
+changes, and budgets. Findings A1-1 to A1-4 come from that reading, and each
+fix is carried in Cuyo-ROU interface and in A1's testbench, which is the A0
+testbench with a patch (``eco/a1/tb.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - A1-1
+     - A first draft bounded the stop at 4 cycles after the rejected
+       retire's transfer edge *n*. A0's own pipeline sets ``ERROR_LAST[31]``
+       at *n* + 4 (tracker lookup, error check, tracker status, register
+       file), so ``raster_ready`` can first be sampled low at *n* + 6,
+       whatever the change does.
+     - serious
+     - The bound counts from the edge at which ``ERROR_LAST[31]`` becomes 1,
+       and ``raster_ready`` is low from the second edge after it. The
+       specification gives the exact edges from the retire: a stamp can
+       still transfer at *n* + 5, and ``raster_ready`` is sampled low from
+       *n* + 6 (Cuyo-ROU interface, Error stop).
+     - testbench run ``error_stop``: a rejected retire with ``ERROR_STOP`` at
+       1 is high at every edge to *n* + 5 and low from *n* + 6, a stamp goes
+       in at *n* + 5, and the rise after the clear and after a write of 0 is
+       checked; with ``ERROR_STOP`` at 0 the same retire leaves it high
+   * - A1-2
+     - The clearing write to ``ERROR_LAST`` wins over an event in the same
+       cycle. A retire rejected at that edge never sets ``ERROR_LAST[31]``,
+       so ingress never stops for it, against the draft's promise.
+     - serious
+     - The specification states that such a retire is not recorded and not
+       stopped for, as A0 does not record it. ``ERROR_COUNT`` counts it, as
+       in A0, because the write clears ``ERROR_LAST`` alone. The change
+       request's own wording, "neither recorded nor counted", would change
+       A0's count, which its rule of equal behaviour forbids, so the
+       specification follows A0.
+     - testbench run ``error_stop``: the clear is swept across the retire's
+       record edge from three edges before to three after, and the bench
+       checks that a record at or before the clear is lost and one after it
+       stops ingress two edges later
+   * - A1-3
+     - The draft promised A1 equal to A0 at every port with ``ERROR_STOP`` at
+       0, and also changed ``ID``, so the first read of offset 0 differs.
+     - serious
+     - The rule excepts the value read from ``ID``.
+     - the eleven A0 runs of the testbench on A1's RTL and on both A1
+       netlists (sign-off's bench and gatesim checks), with A0's expected
+       values but for ``ID`` and ``CTRL[2]``, and the read of ``ID`` in runs
+       ``registers`` and ``error_stop``
+   * - A1-4
+     - The draft asked that mutants on the new logic be caught, but
+       sign-off draws its mutants from the whole RTL, and the project writes
+       no mutant check of its own.
+     - minor
+     - Acceptance is sign-off's mutant check passing on A1's RTL, with a
+       directed case for each new term.
+     - sign-off's mutant check of ``cuyo_rou_a1`` and ``cuyo_rou_eco_a1``; the
+       run ``error_stop`` also failed on each of ten hand-made wrong variants
+       of the A1 RTL (stop not gated, one edge late, no read-back, reset
+       value 1, lost reset, a record that wins over the clear, the old
+       ``ID``, and others)
+
+The reading also worked the spare flop without reset or enable (built from
+spare NAND2, NOR2 and INV cells fed from its QN), the spare count of the
+corner group, the timing of ``raster_ready`` and of the gate on the ingress
+enable, hold in shift mode, and the frozen, rtl and equiv checks, and found
+no fault there. The metal-only change then needed two things that the
+reading did not foresee: the corner group holds too few NOR2 cells for the
+whole function, so the next state of ``ERROR_STOP`` lies in the centre group
+130 um away, behind spare buffers that keep the slew within its limit; and
+the router moved a wire of an untouched net until every untouched net was
+held as special wiring (``eco/a1/README.rst``).
