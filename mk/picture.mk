@@ -13,3 +13,13 @@ layout-pictures:
 	  --out runs/cuyo_rou.png
 	$(PICTURE_PYTHON) scripts/layout_picture.py --def build/eco/results/6_final.def --lef $(PICTURE_LEFS) \
 	  --out runs/cuyo_rou_eco.png
+
+# Draw stepping A1 of both revisions, with the used spares and the touched nets
+.PHONY: layout-pictures-a1
+layout-pictures-a1:
+	for revision in base eco; do \
+	  $(PICTURE_PYTHON) scripts/layout_picture.py --def build/a1/$$revision/results/6_final.def --lef $(PICTURE_LEFS) \
+	    --mark $$(awk '{print $$2}' build/a1/$$revision/reports/a1_spares.txt) \
+	    --wires $$(cat build/a1/$$revision/a1_touched.txt) \
+	    --out runs/cuyo_rou$$([ $$revision = eco ] && echo _eco)_a1.png || exit 1; \
+	done

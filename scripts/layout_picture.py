@@ -54,6 +54,26 @@ def read_def(path):
     return die, components, pins
 
 
+# Read the wire segments of the named nets, as (x1, y1, x2, y2) in um
+def read_wires(path, names):
+    text = Path(path).read_text(errors="replace")
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)[1])
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)[1]
+    segments = []
+    for record in section.split(";\n"):
+        match = re.match(r"\s*-\s+(\S+)", record)
+        if not match or match[1] not in names:
+            continue
+        for piece in re.split(r"\+ ROUTED|NEW", record)[1:]:
+            piece = re.sub(r"RECT\s*\([^)]*\)", "", piece)
+            points = []
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)[^)]*\)", piece):
+                last = points[-1] if points else (None, None)
+                points.append((last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units))
+            segments += [(*points[i], *points[i + 1]) for i in range(len(points) - 1)]
+    return segments
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -61,6 +81,8 @@ def main():
     parser.add_argument("--partitions", nargs="+", default=["epoch_bank", "slot_tracker"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=700)
+    parser.add_argument("--mark", nargs="*", default=[], help="instances to mark, such as used spares")
+    parser.add_argument("--wires", nargs="*", default=[], help="nets whose wires are drawn")
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef)
@@ -71,7 +93,8 @@ def main():
     layout.dbu = 0.001
     top = layout.create_cell("picture")
     layers = {name: layout.layer(db.LayerInfo(number, 0, name)) for number, name in enumerate(
-        ["outline", "partition", "register", "logic", "buffer", "label"] + [group for group, _, _ in PIN_GROUPS], 1)}
+        ["outline", "partition", "register", "logic", "buffer", "label"] + [group for group, _, _ in PIN_GROUPS]
+        + (["mark", "wire"] if args.mark or args.wires else []), 1)}
 
     # Draw the outline, then each placed instance by its kind
     top.shapes(layers["outline"]).insert(db.DPolygon([db.DPoint(x, y) for x, y in die]))
@@ -103,6 +126,26 @@ def main():
     if missing:
         log(f"FAILED: no LEF size for {' '.join(sorted(missing)[:5])}")
         return 1
+
+    # Mark the named instances, each in a box of 4 um so that it shows
+    placed = {name: (x, y) for name, _, x, y, _ in components}
+    unplaced = [name for name in args.mark if name not in placed]
+    if unplaced:
+        log(f"FAILED: instances to mark that the DEF does not place: {' '.join(unplaced[:5])}")
+        return 1
+    for name in args.mark:
+        x, y = placed[name]
+        top.shapes(layers["mark"]).insert(db.DBox(x - 2, y - 2, x + 2, y + 2))
+
+    # Draw the wires of the named nets
+    segments = read_wires(args.def_file, set(args.wires))
+    if args.wires and not segments:
+        log("FAILED: none of the nets to draw has a wire")
+        return 1
+    for x1, y1, x2, y2 in segments:
+        top.shapes(layers["wire"]).insert(db.DPath([db.DPoint(x1, y1), db.DPoint(x2, y2)], 0.6))
+    if args.mark or args.wires:
+        log(f"{len(args.mark)} instances marked, {len(segments)} wire segments of {len(args.wires)} nets drawn")
     log(", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())))
 
     # Mark each pin, coloured by its group
@@ -128,7 +171,8 @@ def main():
     view.cellview(index).cell = view.cellview(index).layout().top_cell()
     styles = {"outline": (0x000000, 0xc0c0c0, 1), "partition": (0x34466a, 0x7f9fdf, 2),
               "register": (0x30a050, 0x30a050, 0), "logic": (0x8a6a30, 0x8a6a30, 0),
-              "buffer": (0x707070, 0x707070, 0), "label": (0xffffff, 0xffffff, 0)}
+              "buffer": (0x707070, 0x707070, 0), "label": (0xffffff, 0xffffff, 0),
+              "mark": (0xff40ff, 0xff40ff, 1), "wire": (0x40ffff, 0x40ffff, 0)}
     for group, _, colour in PIN_GROUPS:
         styles[group] = (colour, colour, 0)
     for name, layer in layers.items():
