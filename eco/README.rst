@@ -206,3 +206,10 @@ Note that the 50% entries for ``raster_*`` and ``ticket_*`` in
 first, so the ``sdc`` check holds those ports to 40% alone. The 50% budgets
 are set by ``eco/cuyo_rou_eco.sdc``, timed under it and checked by
 ``make check-eco-budgets``.
+
+Stepping A1
+-----------
+
+Stepping A1 of both revisions, which adds ``CTRL.ERROR_STOP`` in metal alone
+on each revision's final database, lives in ``eco/a1/``. Its notes are
+``eco/a1/README.rst``.
