@@ -17,6 +17,24 @@ cuyo_rou,setup_slack_ns,0.148473
 cuyo_rou,synth_cells,4253
 cuyo_rou,timed_endpoints,5306
 cuyo_rou,wire_length_um,70710.1
+cuyo_rou_a1,bench_cycles,3163
+cuyo_rou_a1,bench_release_latency_max,10
+cuyo_rou_a1,bench_stamps_in_per_kcycle,1000
+cuyo_rou_a1,bench_stamps_retired_per_kcycle,1000
+cuyo_rou_a1,bench_ticket_latency_max,8
+cuyo_rou_a1,cell_area_um2,877.774
+cuyo_rou_a1,core_area_um2,71484.5
+cuyo_rou_a1,die_area_um2,72649.9
+cuyo_rou_a1,excepted_endpoints,760
+cuyo_rou_a1,exceptions,8
+cuyo_rou_a1,hold_slack_ns,0.007208
+cuyo_rou_a1,max_delays_ns,11.1429
+cuyo_rou_a1,period_ns,1.14286
+cuyo_rou_a1,power_mw,107.45
+cuyo_rou_a1,setup_slack_ns,0.14892
+cuyo_rou_a1,synth_cells,4280
+cuyo_rou_a1,timed_endpoints,5308
+cuyo_rou_a1,wire_length_um,71633.8
 cuyo_rou_eco,bench_cycles,3163
 cuyo_rou_eco,bench_release_latency_max,10
 cuyo_rou_eco,bench_stamps_in_per_kcycle,1000
@@ -35,6 +53,24 @@ cuyo_rou_eco,setup_slack_ns,0.122019
 cuyo_rou_eco,synth_cells,4253
 cuyo_rou_eco,timed_endpoints,5306
 cuyo_rou_eco,wire_length_um,75783.2
+cuyo_rou_eco_a1,bench_cycles,3163
+cuyo_rou_eco_a1,bench_release_latency_max,10
+cuyo_rou_eco_a1,bench_stamps_in_per_kcycle,1000
+cuyo_rou_eco_a1,bench_stamps_retired_per_kcycle,1000
+cuyo_rou_eco_a1,bench_ticket_latency_max,8
+cuyo_rou_eco_a1,cell_area_um2,887.558
+cuyo_rou_eco_a1,core_area_um2,71484.5
+cuyo_rou_eco_a1,die_area_um2,72649.9
+cuyo_rou_eco_a1,excepted_endpoints,760
+cuyo_rou_eco_a1,exceptions,8
+cuyo_rou_eco_a1,hold_slack_ns,0.007234
+cuyo_rou_eco_a1,max_delays_ns,11.1429
+cuyo_rou_eco_a1,period_ns,1.14286
+cuyo_rou_eco_a1,power_mw,107.492
+cuyo_rou_eco_a1,setup_slack_ns,0.121425
+cuyo_rou_eco_a1,synth_cells,4280
+cuyo_rou_eco_a1,timed_endpoints,5308
+cuyo_rou_eco_a1,wire_length_um,76706.5
 epoch_bank,bench_cycles,3163
 epoch_bank,bench_release_latency_max,10
 epoch_bank,bench_stamps_in_per_kcycle,1000
