@@ -340,3 +340,44 @@ revision within 1.9 ps and 1.5 ps):
 The reset inputs are bounded by one core period without clock latency, which
 the model can't express, so time ``rst_n`` and ``s_axi_aresetn`` on the
 netlist.
+
+Stepping A1
+-----------
+
+Stepping A1 (release 1.2) adds ``CTRL.ERROR_STOP`` (Cuyo-ROU interface, Error
+stop) in metal alone, for both revisions. It changes nothing at the block's
+edge: the outline, the pins and their layers, the LEF, the port budgets and
+the clock tree are A0's, so a chip floorplan made for A0 of a revision takes
+A1 of that revision unchanged. ``ID`` reads 0x524F5502, and software tells
+the steppings apart by it. With ``ERROR_STOP`` at 0, its reset value, A1
+behaves at every port as A0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - A1 against A0 of the same revision
+   * - pins, LEF, outline, layers
+     - unchanged; the frozen check holds the ports, pins, outline and every
+       cell of A0 in its place
+   * - registers
+     - ``CTRL[2]`` ``ERROR_STOP``, read-write, reset 0; ``ID`` 0x524F5502
+   * - scan
+     - the same 16 chains, lengths and polarities. ``ERROR_STOP`` is a spare
+       flop of chain 14, which it was already on
+   * - power
+     - the same within 0.1 mW on the testbench's workload
+   * - hand-off views
+     - ``make handoff-a1`` writes them to ``build/handoff/base_a1`` and
+       ``build/handoff/eco_a1``, with the same files as A0's
+
+In run signoff-7 the A1 views' SS model agrees with the routed top within
+1.8 ps of setup slack (1.9 ps in the ECO revision) and the FF model within
+1.4 ps of hold slack (1.5 ps), on every port group but the resets, as A0's
+do. The port groups' routed slack moves by at most 2.9 ps against A0 of the
+same revision, but for the scan outputs' setup in the base revision, which
+goes from 140.6 ps to 131.2 ps at ``scan_out[11]``. That path runs from the
+tracker's ``scan_out[3]`` down the centre channel through five buffers, and
+one of its nets, whose wire A1 leaves as it was, gains 2.1 fF of coupling
+to A1's new wires beside it, which costs 11 ps.

@@ -48,3 +48,9 @@ a1-1,cuyo_rou_a1,eco,130.5,0.0,8.3,,0,,,a2b369e
 a1-1,cuyo_rou_a1,signoff,148.9,0.0,7.2,0,0,46633,6349,55f9312
 a1-1,cuyo_rou_eco_a1,signoff,121.4,0.0,7.2,0,0,46642,6434,55f9312
 ci-7,all,ci,,,,,,,,5095957
+signoff-7,epoch_bank,signoff,68.0,0.0,8.1,0,0,4085,19069,5095957
+signoff-7,slot_tracker,signoff,37.7,0.0,10.4,0,0,6257,29829,5095957
+signoff-7,cuyo_rou,signoff,148.5,0.0,7.2,0,0,46633,6349,5095957
+signoff-7,cuyo_rou_eco,signoff,122.0,0.0,7.2,0,0,46642,6434,5095957
+signoff-7,cuyo_rou_a1,signoff,148.9,0.0,7.2,0,0,46633,6349,5095957
+signoff-7,cuyo_rou_eco_a1,signoff,121.4,0.0,7.2,0,0,46642,6434,5095957
