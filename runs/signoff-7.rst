@@ -92,6 +92,12 @@ at ERROR_LAST[31]'s +18.9 ps. The one port path that moved by more than 3 ps
 is ``scan_out[11]``, 10.4 ps worse in the base revision's A1 at SS, because a
 net of it gained 2.1 fF of coupling to A1's new wires.
 
+After the run, ``runs/signoff.csv`` was renewed from its build with ``signoff
+run signoff/LEVEL.toml --only size,placement,routing,power,slack,exceptions,constrained
+--record`` for each of the six configurations, one after another, with the
+partitions' reports in place. Every figure came out as recorded before, so
+the file did not change.
+
 Own checks
 ----------
 
