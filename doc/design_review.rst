@@ -193,10 +193,12 @@ testbench with a patch (``eco/a1/tb.patch``).
      - serious
      - The specification states that such a retire is not recorded and not
        stopped for, as A0 does not record it. ``ERROR_COUNT`` counts it, as
-       in A0, because the write clears ``ERROR_LAST`` alone. The change
-       request's own wording, "neither recorded nor counted", would change
-       A0's count, which its rule of equal behaviour forbids, so the
-       specification follows A0.
+       in A0, because the write clears ``ERROR_LAST`` alone. The first issue
+       of the change request said "neither recorded nor counted", which
+       would have changed A0's count against its rule of equal behaviour.
+       The corrected change request (Function, the correction to the clear
+       at the edge of a rejected retire) takes the specification's choice:
+       not recorded, counted in ``ERROR_COUNT``.
      - testbench run ``error_stop``: the clear is swept across the retire's
        record edge from three edges before to three after, and the bench
        checks that a record at or before the clear is lost and one after it

@@ -376,8 +376,22 @@ In run signoff-7 the A1 views' SS model agrees with the routed top within
 1.8 ps of setup slack (1.9 ps in the ECO revision) and the FF model within
 1.4 ps of hold slack (1.5 ps), on every port group but the resets, as A0's
 do. The port groups' routed slack moves by at most 2.9 ps against A0 of the
-same revision, but for the scan outputs' setup in the base revision, which
-goes from 140.6 ps to 131.2 ps at ``scan_out[11]``. That path runs from the
-tracker's ``scan_out[3]`` down the centre channel through five buffers, and
-one of its nets, whose wire A1 leaves as it was, gains 2.1 fF of coupling
-to A1's new wires beside it, which costs 11 ps.
+same revision, but for the scan outputs' setup in the base revision at
+``scan_out[11]``. Two timings of that path, both from run signoff-7's
+databases at SS in mode ``func``, give it:
+
+* the hand-off model check (the router's timing of the routed top on its
+  own extraction, column "routed" of ``model_check.txt`` of ``make
+  handoff`` and ``make handoff-a1``): 140.6 ps in A0 and 131.0 ps in A1,
+  9.6 ps less;
+* sign-off's timing (``setup.rpt`` of the ``cuyo_rou`` and ``cuyo_rou_a1``
+  runs, on sign-off's own extraction): 169.4 ps in A0 and 159.0 ps in A1,
+  10.4 ps less. Of this, the path's arrival is 11.1 ps later, and the
+  register at the mean clock arrival, to which sign-off refers the port
+  budget, is another flop in A1, whose clock arrives 0.6 ps later.
+
+An earlier issue of these notes gave 131.2 ps for A1, from a build of A1
+before its last try (run record a1-1); the figures above replace it. The
+path runs from the tracker's ``scan_out[3]`` down the centre channel through
+five buffers, and one of its nets, whose wire A1 leaves as it was, gains
+2.1 fF of coupling to A1's new wires beside it.

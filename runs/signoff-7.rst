@@ -90,7 +90,11 @@ enable), the CTRL write enable +370.8 ps (551.3), the read data bits +205.7
 to +345.5 ps (347.3 to 393.1), and the least hold among these points stays
 at ERROR_LAST[31]'s +18.9 ps. The one port path that moved by more than 3 ps
 is ``scan_out[11]``, 10.4 ps worse in the base revision's A1 at SS, because a
-net of it gained 2.1 fF of coupling to A1's new wires.
+net of it gained 2.1 fF of coupling to A1's new wires. That figure is
+sign-off's, from ``setup.rpt`` of mode ``func`` at SS on sign-off's own
+extraction (169.4 ps in A0, 159.0 ps in A1). The hand-off model check of the
+same databases (the router's timing at SS in mode ``func``, column "routed")
+reads 140.6 ps and 131.0 ps, 9.6 ps less.
 
 After the run, ``runs/signoff.csv`` was renewed from its build with ``signoff
 run signoff/LEVEL.toml --only size,placement,routing,power,slack,exceptions,constrained
