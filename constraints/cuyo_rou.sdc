@@ -10,8 +10,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Core clock
+# 875 MHz in the layout mode and in func, unless the constraints of a speed
+# grade have set grade_period (in ps) before sourcing these
 if {$mode eq "shift"} {
   set core_period 10000.0
+} elseif {[info exists ::grade_period]} {
+  set core_period $::grade_period
 } else {
   set core_period 1142.857
 }

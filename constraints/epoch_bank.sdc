@@ -10,8 +10,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Core clock
+# 875 MHz in the layout mode and in func, unless the constraints of a speed
+# grade have set grade_period (in ps) before sourcing these
 if {$mode eq "shift"} {
   set period 10000.0
+} elseif {[info exists ::grade_period]} {
+  set period $::grade_period
 } else {
   set period 1142.857
 }
