@@ -923,3 +923,124 @@ them. You should still keep them in mind when the RTL is reused:
   in flight can then toggle the quad bits of one slot, which are cleared
   again when the slot is next pushed. The tracker's own assertion fires on
   it in simulation, but the mutated netlist carries no assertions.
+
+Speed grade 1 GHz
+-----------------
+
+The speed grade is the base revision with stepping A1's function, built
+again for a 1.0 ns core clock (Cuyo-ROU speed grade: 1 GHz). Its RTL and
+testbench are A1's, unchanged, and so are the chip floorplan, the corners
+and margins, the other clocks and modes and every other target. Its builds
+are in ``build/1ghz``, its settings over each level's own in
+``flow/grade_1ghz``, and its constraints are ``constraints/*_1ghz.sdc``, which
+set the core period and source the level's own SDC.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` is 1,000 ps in mode ``func`` and in the layout mode that placement,
+the clock tree and routing repair against, so that every repair aims at the
+grade's period. Mode ``shift`` stays at 10 ns and ``s_axi_aclk`` at 2,285.7
+ps. Port budgets are shares of the period and tighten with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - ports
+     - share outside
+     - 875 MHz (ps)
+     - 1 GHz (ps)
+   * - raster inputs, ``raster_ready`` and ticket outputs
+     - 40%
+     - 457.1
+     - 400.0
+   * - retire inputs and release outputs
+     - 45%
+     - 514.3
+     - 450.0
+   * - register bus
+     - 914 ps
+     - 914.0
+     - 914.0
+   * - scan ports in mode func
+     - 40%
+     - 457.1
+     - 400.0
+   * - every partition port
+     - 70%
+     - 800.0
+     - 700.0
+
+The partitions keep their split of a crossing: 30% inside each partition
+(300 ps, 266 ps after the setup uncertainty) and 40% for the channel wire
+(400 ps). The split was read again from the flat paths of release 1.2 at
+1.0 ns (run record grade-read-1), where every crossing meets its period: the
+least slack is the bank's waiter free output into the hub's
+``raster_ready`` (+11.0 ps) and its status output into the register core
+(+53.6 ps), both with the partition well inside its 300 ps. The sending
+side needs about 163 ps and the receiving side about 84 ps, so the split
+stands and the partition budgets do not change as shares. Cuyo-ROU partition
+budgets, Speed grade 1 GHz, gives the grade's flat slack by group.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 is RVT, with LVT clock buffers and some LVT logic, and no SLVT.
+The grade gives synthesis and every repair RVT, LVT and SLVT, and each picks
+a cell's flavour by its slack: synthesis maps the logic, placement and the
+clock tree's repair swap flavours and sizes on the paths that fail, and hold
+is repaired after them at FF, with the scan enable left free in the layout
+mode so that the shift paths get hold repair too. The clock tree stays LVT,
+and taps, ties and fill stay RVT. A swap on a routed database is kept for
+the last few paths, and hold at FF in both modes is timed after each round
+of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - level
+     - where SLVT is expected
+     - limit
+   * - ``epoch_bank``
+     - the waiters' free pointer and the broadcast compare into the
+       occupancy count
+     - 32% of the level's cells
+   * - ``slot_tracker``
+     - the free pick into ``queue_slot[0]``, the release pick into
+       ``u_state.held`` and ``release_slot``, and the lookup checks
+     - 32%
+   * - top
+     - the hub's credit sum into ``raster_ready``, if its crossings need it
+     - 32%
+
+The design review estimated the deepest stages at 20 to 27% of each level's
+cells, so even if all of them became SLVT each level would stay under 32%.
+The project's target check measures the share of each grade level.
+
+Area
+~~~~
+
+The outlines hold, and so do the utilization targets, 50% in the banks and
+54% in the tracker, judged as at release 1.2 by the floorplan check within 3
+points. Release 1.2 measures 50.9% and 55.2%, so the bank may add about 169
+um2 of cells (5.8% of its cells) and the tracker about 205 um2 (5.2%).
+Threshold voltage costs no area, since each flavour has the same footprint,
+so it is spent first; sizing and buffers come after it, and repair gives
+area back on paths that have slack. The top has no utilization target of
+its own: its cells stay in its channels and strips, which the floorplan
+check and the channel check hold.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 draws 107.45 mW at TT on the workload (run signoff-7), of which
+the 24 register files take 28.8 mW at their fixed 1.2 mW. The rest scales
+with the clock, 1,000 / 875, to about 89.9 mW, which gives about 118.7 mW
+for the grade before the leakage of its SLVT cells, which leak about 100
+times as much as RVT at TT (estimate). Static IR drop scales with current:
+the top's 0.611% becomes about 0.68% against its 0.8%, and the partitions'
+0.158% and 0.213% about 0.18% and 0.24% against 1.2% (estimates). There is
+no power limit; the grade reports power at TT on the workload and leakage at
+SS beside release 1.2's.
