@@ -46,6 +46,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set rows [expr {round($height / $row_height)}]
   set tap_area [expr {$rows * (2 + ceil($width / $::env(TAP_DISTANCE))) * $tap_cell_area}]
 }
+
+# A level built again in an outline that is already fixed, as a speed grade
+# is, takes that core in place of the one sized here
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  puts [format "floorplan: core sized for %.1f%% would be %.3f x %.3f um, fixed at %s um" \
+    $::env(CORE_UTILIZATION) $width $height [join $::env(CORE_SIZE) " x "]]
+  lassign $::env(CORE_SIZE) width height
+}
 puts [format "floorplan: cells %.1f um2, scan %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
   $cell_area $scan_area $macro_area $width $height]
 set die_width [expr {$width + 2 * $margin}]
@@ -119,7 +127,12 @@ check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
 # Place the pins
-source $level_dir/pins.tcl
+if {[info exists ::env(PINS_DEF)] && $::env(PINS_DEF) ne ""} {
+  # A floorplan that is already fixed takes the pins of its layout
+  source $::env(FLOW_DIR)/common/pins_from_def.tcl
+} else {
+  source $level_dir/pins.tcl
+}
 
 # Write
 set results $::env(RESULTS_DIR)

@@ -7,10 +7,16 @@ LEVEL ?= epoch_bank
 export FLOW_DIR := flow
 include $(FLOW_DIR)/common/platform.mk
 include $(FLOW_DIR)/$(LEVEL)/config.mk
+
+# A speed grade's settings, over the level's own, and its own build folder
+GRADE ?=
+ifneq ($(GRADE),)
+include $(FLOW_DIR)/grade_$(GRADE)/$(LEVEL).mk
+endif
 include tools/tools.mk
 
 # Build folders
-export WORK_DIR := build/$(LEVEL)
+export WORK_DIR := build/$(if $(GRADE),$(GRADE)/)$(LEVEL)
 export RESULTS_DIR := $(WORK_DIR)/results
 export REPORTS_DIR := $(WORK_DIR)/reports
 export LOG_DIR := $(WORK_DIR)/logs
@@ -66,10 +72,12 @@ endef
 # Floorplan: outline, macros, scan swap, taps, power grid and pins
 FLOORPLAN_DB := $(RESULTS_DIR)/2_floorplan.odb
 $(eval $(call layout_stage,2,floorplan,$(SYNTH_NETLIST), \
-  $(FLOW_DIR)/common/scan_swap.tcl $(LEVEL_DIR)/macros.tcl $(LEVEL_DIR)/pdn.tcl $(LEVEL_DIR)/pins.tcl, \
+  $(FLOW_DIR)/common/scan_swap.tcl $(LEVEL_DIR)/macros.tcl $(LEVEL_DIR)/pdn.tcl $(LEVEL_DIR)/pins.tcl \
+  $(if $(PINS_DEF),$(FLOW_DIR)/common/pins_from_def.tcl $(PINS_DEF)), \
   TAP="$(TAP_CELL_NAME)" UTILIZATION=$(CORE_UTILIZATION) ASPECT=$(CORE_ASPECT_RATIO) \
   GROWTH=$(PLACE_GROWTH) TAP_DISTANCE=$(TAP_DISTANCE) HALO=$(MACRO_ROWS_HALO) \
-  LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)))
+  LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) $(if $(CORE_SIZE),CORE_SIZE="$(CORE_SIZE)") \
+  $(if $(PINS_DEF),PINS_DEF=$(PINS_DEF))))
 
 # Placement: first placement, scan stitch, timing-driven placement and repair
 PLACE_DB := $(RESULTS_DIR)/3_place.odb

@@ -11,16 +11,24 @@ set ::timing_views 1
 # Read the constraints without their driving cells
 # The model would count a driver into every arc of its ports, and the top
 # times its own drivers into them.
-set results $::env(RESULTS_DIR)
-set sdc_file $results/views_$corner.sdc
-set source [open $::env(SDC_FILE)]
-set copy [open $sdc_file w]
-foreach line [split [read $source] \n] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
-    puts $copy $line
+# A speed grade's constraints source the level's own from their folder, and
+# those are copied in their place.
+proc copy_without_drivers {path copy} {
+  set source [open $path]
+  set lines [split [read $source] \n]
+  close $source
+  foreach line $lines {
+    if {[regexp {^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> name]} {
+      copy_without_drivers [file join [file dirname $path] $name] $copy
+    } elseif {![regexp {^\s*set_driving_cell\M} $line]} {
+      puts $copy $line
+    }
   }
 }
-close $source
+set results $::env(RESULTS_DIR)
+set sdc_file $results/views_$corner.sdc
+set copy [open $sdc_file w]
+copy_without_drivers $::env(SDC_FILE) $copy
 close $copy
 set ::env(SDC_FILE) $sdc_file
 source $::env(FLOW_DIR)/common/load.tcl

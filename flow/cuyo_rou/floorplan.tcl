@@ -101,7 +101,12 @@ check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
 # Place the pins
-source $level_dir/pins.tcl
+if {[info exists ::env(PINS_DEF)] && $::env(PINS_DEF) ne ""} {
+  # A floorplan that is already fixed takes the pins of its layout
+  source $::env(FLOW_DIR)/common/pins_from_def.tcl
+} else {
+  source $level_dir/pins.tcl
+}
 
 # Write
 set results $::env(RESULTS_DIR)

@@ -7,10 +7,16 @@ LEVEL := cuyo_rou
 export FLOW_DIR := flow
 include $(FLOW_DIR)/common/platform.mk
 include $(FLOW_DIR)/$(LEVEL)/config.mk
+
+# A speed grade's settings, over the top's own, and its own build folder
+GRADE ?=
+ifneq ($(GRADE),)
+include $(FLOW_DIR)/grade_$(GRADE)/$(LEVEL).mk
+endif
 include tools/tools.mk
 
 # Build folders
-export WORK_DIR := build/$(LEVEL)
+export WORK_DIR := build/$(if $(GRADE),$(GRADE)/)$(LEVEL)
 export RESULTS_DIR := $(WORK_DIR)/results
 export REPORTS_DIR := $(WORK_DIR)/reports
 export LOG_DIR := $(WORK_DIR)/logs
@@ -31,7 +37,7 @@ place: $(PLACE_DB)
 
 # Synthesis, by the partitions' own stage with the partitions as blocks
 $(SYNTH_NETLIST): $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) FORCE
-	+$(MAKE) --no-print-directory -f $(FLOW_DIR)/common/level.mk LEVEL=$(LEVEL) synth
+	+$(MAKE) --no-print-directory -f $(FLOW_DIR)/common/level.mk LEVEL=$(LEVEL) GRADE=$(GRADE) synth
 
 # Partition views come from the partitions' own flows
 $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS):
@@ -42,6 +48,7 @@ $(WORK_DIR)/2_floorplan.key: $(SYNTH_NETLIST) $(PARTITION_LEFS) FORCE
 	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC_FILE) $(PARTITION_LEFS) $(FLOW_DIR)/common/load.tcl \
 	  $(FLOW_DIR)/common/scan_swap.tcl $(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/partitions.tcl \
 	  $(LEVEL_DIR)/spares.tcl $(LEVEL_DIR)/pdn.tcl $(LEVEL_DIR)/pins.tcl $(PNR_TOOL_FILES) \
+	  $(if $(PINS_DEF),$(FLOW_DIR)/common/pins_from_def.tcl $(PINS_DEF) PINS_DEF=$(PINS_DEF)) \
 	  LIBS="$(SLOW_LIB_FILES)" LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" COMMAND="$(RUN_PNR)" \
 	  DONT_USE="$(LAYOUT_DONT_USE_CELLS)" TAP="$(TAP_CELL_NAME)" TAP_DISTANCE=$(TAP_DISTANCE) \
 	  MARGIN=$(DIE_MARGIN) CENTRE=$(CENTRE_CHANNEL) HORIZONTAL=$(HORIZONTAL_CHANNEL) \
