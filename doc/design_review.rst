@@ -235,3 +235,89 @@ whole function, so the next state of ``ERROR_STOP`` lies in the centre group
 130 um away, behind spare buffers that keep the slew within its limit; and
 the router moved a wire of an untouched net until every untouched net was
 held as special wiring (``eco/a1/README.rst``).
+
+Speed grade 1 GHz
+-----------------
+
+The speed grade builds the base revision with A1's function again for a
+1.0 ns core clock (Cuyo-ROU speed grade: 1 GHz; plan, Speed grade 1 GHz).
+Its plan was read against the requirements and the released design of
+release 1.2, for ordinary operation at 1 GHz, for limits and mode changes,
+and for budgets together. Findings G-1 to G-5 come from that reading, and
+the plan carries each fix. The covering runs are the grade's configurations
+in the whole sign-off run signoff-8 and its own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - G-1
+     - The worst flat path of release 1.2 runs inside the tracker from
+       ``u_state.free[160]`` to ``queue_slot[0][2]``, +51.2 ps at 875 MHz and
+       -91.7 ps at 1.0 ns (run record grade-read-1). ``queue_slot[0]``
+       drives ``alloc_slot``, so it is a port register, which sign-off's
+       clock check holds within 50 ps of the mean arrival at 1.0 ns. Useful
+       skew can't recover 91.7 ps there, nor 80.4 ps on the release pick,
+       which starts at the release port register.
+     - serious
+     - Skew stays within the port-register window and the levels' arrival
+       spread, not only the 595 ps insertion bound. Both paths close by
+       faster cells and timing-driven placement: SLVT in synthesis and in
+       the placement and clock-tree repairs.
+     - flat timing of the grade at SS (``make flat-timing-1ghz``) with the
+       paths sorted by kind (``make flat-kinds-1ghz``), the flat insertion
+       delay (``make check-flat-clock-1ghz``), and sign-off's clocks check
+       of each grade level, in run signoff-8
+   * - G-2
+     - Release 1.2's hold slacks are +7.2 to +10.9 ps after repair to a
+       10 ps margin. An SLVT scan flop is about 11 to 12 ps faster from clock
+       to output at FF, so a setup-critical flop swapped on a routed database
+       breaks hold by a few ps, and so do the register file's inputs, which
+       ask 50 ps of hold.
+     - serious
+     - Threshold voltage is assigned in synthesis and in the repairs of
+       placement and clock tree, and hold is repaired after it at FF, with
+       the scan enable free so that both modes' paths are repaired. Swaps on
+       a routed database are kept for the last paths, each round followed by
+       hold at FF in both modes; the grade met its clock without any (run
+       record grade-1).
+     - hold at FF in modes ``func`` and ``shift`` in each grade level's
+       sign-off and in the grade's flat timing, run signoff-8
+   * - G-3
+     - A first draft let utilization rise with sizing and only reported it,
+       while the specification's 50% and 54% stand. From release 1.2's
+       50.9% and 55.2%, the floorplan check's 3 points leave a bank about
+       169 um2 and the tracker about 205 um2.
+     - serious
+     - The utilization targets stand as at release 1.2, judged by the same
+       check. Threshold voltage, which costs no area, is spent first, and
+       repair gives area back off the critical paths. Each grade level keeps
+       release 1.2's core.
+     - the floorplan check of each grade level (``make
+       check-floorplan-1ghz``), with utilization and cell area beside release
+       1.2's, run signoff-8
+   * - G-4
+     - A first draft kept "the testbench" unchanged, but A0's bench checks
+       ``ID`` against 0x524F5501 and fails on A1's RTL, and the bench takes
+       its period from the design description, which gave 1.142857 ns, so
+       the workload that sets power would run at 875 MHz.
+     - minor
+     - The grade runs A1's patched bench, and its design descriptions give
+       ``clk`` at 1.0 ns.
+     - the bench and power checks of the three grade configurations, whose
+       design descriptions give 1.0 ns, in run signoff-8 and in CI
+   * - G-5
+     - A first draft set 1.0 ns in mode ``func`` only. The layout flow runs
+       in the layout mode, whose period came from the same branch as the
+       1,142.857 ps, so placement, clock-tree and routing repair would aim
+       142.9 ps too loose and sign-off would be the first to see the gap.
+     - minor
+     - The grade's constraints set the period before the level's own SDC
+       reads it, so the layout mode and ``func`` both get 1.0 ns.
+     - the router's timing at each stage of the grade against sign-off's at
+       the end (run record grade-1)
