@@ -1,6 +1,6 @@
 # Hand-off views
 
-.PHONY: handoff handoff-base handoff-eco handoff-selftest handoff-a1 handoff-base_a1 handoff-eco_a1
+.PHONY: handoff handoff-base handoff-eco handoff-selftest handoff-a1 handoff-base_a1 handoff-eco_a1 handoff-1ghz
 
 ifndef HANDOFF_VIEWS
 
@@ -10,6 +10,10 @@ HANDOFF_MAKE = $(MAKE) --no-print-directory -f mk/handoff.mk HANDOFF_VIEWS=1
 
 handoff handoff-base handoff-eco handoff-selftest handoff-a1 handoff-base_a1 handoff-eco_a1:
 	+$(HANDOFF_MAKE) $@
+
+# The speed grade's top, with the grade's settings and partitions
+handoff-1ghz:
+	+$(HANDOFF_MAKE) GRADE=1ghz $@
 
 else
 
@@ -21,6 +25,10 @@ LEVEL := cuyo_rou
 export FLOW_DIR := flow
 include $(FLOW_DIR)/common/platform.mk
 include $(FLOW_DIR)/$(LEVEL)/config.mk
+GRADE ?=
+ifneq ($(GRADE),)
+include $(FLOW_DIR)/grade_$(GRADE)/$(LEVEL).mk
+endif
 include tools/tools.mk
 export NUM_CORES = 4
 
@@ -58,6 +66,13 @@ base_a1_SDC := $(base_SDC)
 eco_a1_SDC := $(eco_SDC)
 base_a1_BUILD := make a1-$(LEVEL)
 eco_a1_BUILD := make a1-$(LEVEL)_eco
+
+# A speed grade: its top, with its own constraints, flavours and partitions.
+# Its views are made in a make of their own, since the libraries differ.
+$(GRADE)_SOURCE := build/$(GRADE)/$(LEVEL)/results
+$(GRADE)_SDC := $(SDC_FILE)
+$(GRADE)_BUILD := make grade-$(LEVEL)
+VIEW_REVISIONS := $(if $(GRADE),$(GRADE),$(REVISIONS) $(A1_REVISIONS))
 
 # Stop with the target that builds a missing database
 PARTITION_SOURCES := $(foreach part,$(PARTITIONS),$(addprefix $(PARTITION_DIR)/$(part)/results/, \
@@ -187,7 +202,7 @@ $$($(1)_WORK)/model_check.done: $$($(1)_KEYS)/model_check.key
 	  --out $$($(1)_DIR)/model_check.txt
 	touch $$@
 endef
-$(foreach revision,$(REVISIONS) $(A1_REVISIONS),$(eval $(call revision_views,$(revision))))
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call revision_views,$(revision))))
 
 # Copy a partition's netlist and parasitics into a revision's folder
 # Arguments: revision, partition.
@@ -204,7 +219,7 @@ $(foreach corner,$(CORNERS),$$($(1)_DIR)/$(2)_$(corner).spef): $$($(1)_KEYS)/$(2
 	@echo "handoff: $(1) parasitics of $(2) as $$(@F)"
 	cp $(PARTITION_DIR)/$(2)/results/6_final.spef $$@
 endef
-$(foreach revision,$(REVISIONS) $(A1_REVISIONS),$(foreach part,$(PARTITIONS),$(eval $(call partition_views,$(revision),$(part)))))
+$(foreach revision,$(VIEW_REVISIONS),$(foreach part,$(PARTITIONS),$(eval $(call partition_views,$(revision),$(part)))))
 
 handoff: $(addprefix handoff-,$(REVISIONS))
 	@echo "handoff: views of $(REVISIONS) in $(HANDOFF_DIR)"

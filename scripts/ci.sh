@@ -61,13 +61,15 @@ step signoff-slot_tracker verdict '^SIGNOFF (PASS|OPEN|PARTIAL)' \
 step signoff-epoch_bank verdict '^SIGNOFF (PASS|OPEN|PARTIAL)' \
   signoff run signoff/epoch_bank.toml --only $items --out $out/epoch_bank -j 3 &
 
-# Stepping A1: patched sources, design descriptions and the testbench
-# Each run takes about a minute at 2 threads, so the lane ends well before
-# the top's mutant proofs. A1's mutants are left to make signoff.
+# Stepping A1 and the 1 GHz speed grade, which runs A1's RTL and testbench:
+# patched sources, locked limits, design descriptions and the testbench at
+# each configuration's clock. Each run takes about a minute at 2 threads, so
+# the lane ends well before the top's mutant proofs. Their mutants are left
+# to make signoff.
 (
   background_lane
   step a1-src make a1-src
-  for config in cuyo_rou_a1 cuyo_rou_eco_a1; do
+  for config in cuyo_rou_a1 cuyo_rou_eco_a1 epoch_bank_1ghz slot_tracker_1ghz cuyo_rou_1ghz; do
     step signoff-$config verdict '^SIGNOFF (PASS|OPEN|PARTIAL)' \
       signoff run signoff/$config.toml --only lock,design,bench --out $out/$config -j 2
   done

@@ -396,6 +396,9 @@ REVISIONS = {
                 "to the base revision's A0 layout, with the same pins and budgets"),
     "eco_a1": ("stepping A1 of the ECO revision, the metal-only change that adds CTRL.ERROR_STOP "
                "to the ECO revision's A0 layout, with the same pins and 50% budgets"),
+    "1ghz": ("the 1 GHz speed grade: the base revision with stepping A1's function, built again for "
+             "a 1.0 ns core clock in the same outline and with the same pins, on the grade's own "
+             "partitions"),
 }
 
 

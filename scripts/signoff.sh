@@ -57,6 +57,15 @@ item synth-a1 "a1-src build-epoch_bank build-slot_tracker" $submake synth-a1
 item build-cuyo_rou_a1 build-cuyo_rou $submake a1-cuyo_rou
 item build-cuyo_rou_eco_a1 build-cuyo_rou_eco $submake a1-cuyo_rou_eco
 
+# Build the 1 GHz speed grade: its partitions side by side, each on 6 threads,
+# then its top. Each takes its pins from release 1.2's layout of its level,
+# and the top takes A1's RTL and the grade's partitions.
+item build-epoch_bank_1ghz build-epoch_bank $submake grade-epoch_bank &
+item build-slot_tracker_1ghz build-slot_tracker $submake grade-slot_tracker &
+wait
+item build-cuyo_rou_1ghz "a1-src build-cuyo_rou_a1 build-epoch_bank_1ghz build-slot_tracker_1ghz" \
+  $submake grade-cuyo_rou
+
 # Run the checks that need only the builds, beside the sign-off runs
 # These take one to three threads each and yield to the sign-off runs, which
 # hold 8 threads, so the machine's 15 cores are not oversubscribed.
@@ -77,6 +86,12 @@ item build-cuyo_rou_eco_a1 build-cuyo_rou_eco $submake a1-cuyo_rou_eco
   item handoff build-cuyo_rou_eco $submake handoff
   item handoff-selftest handoff $submake handoff-selftest
   item handoff-a1 "build-cuyo_rou_a1 build-cuyo_rou_eco_a1" $submake handoff-a1
+  item check-floorplan-1ghz build-cuyo_rou_1ghz $submake check-floorplan-1ghz
+  for level in epoch_bank slot_tracker cuyo_rou; do
+    item scan-${level}_1ghz build-cuyo_rou_1ghz $submake scan-1ghz-$level
+  done
+  item handoff-1ghz build-cuyo_rou_1ghz $submake handoff-1ghz
+  item leakage "build-cuyo_rou_a1 build-cuyo_rou_1ghz" sh -c "$submake leakage-release && $submake leakage-1ghz"
 ) &
 build_lane=$!
 
@@ -105,12 +120,30 @@ for level in cuyo_rou_a1 cuyo_rou_eco_a1; do
   item signoff-$level "a1-src synth-a1 build-$level" signoff run signoff/$level.toml --out "$out/$level" -j "$jobs"
 done
 
-# Run A1's own checks on sign-off's outputs
-item check-targets-a1 build-cuyo_rou_a1 $submake check-targets-a1 SIGNOFF_OUT="$out"
-item check-targets-eco-a1 build-cuyo_rou_eco_a1 $submake check-targets-eco-a1 SIGNOFF_OUT="$out"
-item check-eco-budgets-a1 build-cuyo_rou_eco_a1 $submake check-eco-budgets-a1 SIGNOFF_OUT="$out"
-item flat-timing-a1 build-cuyo_rou_a1 $submake flat-timing-a1 FLAT_SOURCE=signoff SIGNOFF_OUT="$out" &
-item flat-timing-eco-a1 build-cuyo_rou_eco_a1 $submake flat-timing-eco-a1 FLAT_SOURCE=signoff SIGNOFF_OUT="$out" &
+# Run A1's own checks on sign-off's outputs, beside the grade's sign-off runs
+(
+  renice -n 10 -p $BASHPID > /dev/null
+  item check-targets-a1 build-cuyo_rou_a1 $submake check-targets-a1 SIGNOFF_OUT="$out"
+  item check-targets-eco-a1 build-cuyo_rou_eco_a1 $submake check-targets-eco-a1 SIGNOFF_OUT="$out"
+  item check-eco-budgets-a1 build-cuyo_rou_eco_a1 $submake check-eco-budgets-a1 SIGNOFF_OUT="$out"
+  item flat-timing-a1 build-cuyo_rou_a1 $submake flat-timing-a1 FLAT_SOURCE=signoff SIGNOFF_OUT="$out"
+  item flat-timing-eco-a1 build-cuyo_rou_eco_a1 $submake flat-timing-eco-a1 FLAT_SOURCE=signoff SIGNOFF_OUT="$out"
+) &
+a1_lane=$!
+
+# Sign off the 1 GHz speed grade, one whole run at a time, the partitions
+# first, since the top's levels check reads their reports
+for level in epoch_bank_1ghz slot_tracker_1ghz cuyo_rou_1ghz; do
+  item signoff-$level build-cuyo_rou_1ghz signoff run signoff/$level.toml --out "$out/$level" -j "$jobs"
+done
+
+# Run the grade's own checks on sign-off's outputs: the SLVT share, the
+# channels and the IR split, the flat insertion delay, and flat timing with
+# every listed endpoint sorted by kind
+item check-targets-1ghz build-cuyo_rou_1ghz $submake check-targets-1ghz SIGNOFF_OUT="$out"
+item check-flat-clock-1ghz build-cuyo_rou_1ghz $submake check-flat-clock-1ghz SIGNOFF_OUT="$out"
+item flat-timing-1ghz build-cuyo_rou_1ghz $submake flat-timing-1ghz SIGNOFF_OUT="$out" FLAT_PATHS=20000
+item flat-kinds-1ghz flat-timing-1ghz $submake flat-kinds-1ghz
 wait
 
 # Print the table
