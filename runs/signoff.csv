@@ -17,6 +17,24 @@ cuyo_rou,setup_slack_ns,0.148473
 cuyo_rou,synth_cells,4253
 cuyo_rou,timed_endpoints,5306
 cuyo_rou,wire_length_um,70710.1
+cuyo_rou_1ghz,bench_cycles,3158
+cuyo_rou_1ghz,bench_release_latency_max,10
+cuyo_rou_1ghz,bench_stamps_in_per_kcycle,1000
+cuyo_rou_1ghz,bench_stamps_retired_per_kcycle,1000
+cuyo_rou_1ghz,bench_ticket_latency_max,8
+cuyo_rou_1ghz,cell_area_um2,874.844
+cuyo_rou_1ghz,core_area_um2,71484.5
+cuyo_rou_1ghz,die_area_um2,72649.9
+cuyo_rou_1ghz,excepted_endpoints,760
+cuyo_rou_1ghz,exceptions,8
+cuyo_rou_1ghz,hold_slack_ns,0.00995
+cuyo_rou_1ghz,max_delays_ns,11
+cuyo_rou_1ghz,period_ns,1
+cuyo_rou_1ghz,power_mw,118.689
+cuyo_rou_1ghz,setup_slack_ns,0.081263
+cuyo_rou_1ghz,synth_cells,4301
+cuyo_rou_1ghz,timed_endpoints,5310
+cuyo_rou_1ghz,wire_length_um,70520.7
 cuyo_rou_a1,bench_cycles,3163
 cuyo_rou_a1,bench_release_latency_max,10
 cuyo_rou_a1,bench_stamps_in_per_kcycle,1000
@@ -88,6 +106,23 @@ epoch_bank,setup_slack_ns,0.06796
 epoch_bank,synth_cells,17585
 epoch_bank,timed_endpoints,17654
 epoch_bank,wire_length_um,106442
+epoch_bank_1ghz,bench_cycles,3158
+epoch_bank_1ghz,bench_release_latency_max,10
+epoch_bank_1ghz,bench_stamps_in_per_kcycle,1000
+epoch_bank_1ghz,bench_stamps_retired_per_kcycle,1000
+epoch_bank_1ghz,bench_ticket_latency_max,8
+epoch_bank_1ghz,cell_area_um2,2917.37
+epoch_bank_1ghz,core_area_um2,8048.86
+epoch_bank_1ghz,die_area_um2,8455
+epoch_bank_1ghz,excepted_endpoints,0
+epoch_bank_1ghz,exceptions,2
+epoch_bank_1ghz,hold_slack_ns,0.012473
+epoch_bank_1ghz,period_ns,1
+epoch_bank_1ghz,power_mw,22.1166
+epoch_bank_1ghz,setup_slack_ns,0.037168
+epoch_bank_1ghz,synth_cells,17505
+epoch_bank_1ghz,timed_endpoints,17654
+epoch_bank_1ghz,wire_length_um,107999
 slot_tracker,bench_cycles,3163
 slot_tracker,bench_release_latency_max,10
 slot_tracker,bench_stamps_in_per_kcycle,1000
@@ -105,3 +140,20 @@ slot_tracker,setup_slack_ns,0.03765
 slot_tracker,synth_cells,26079
 slot_tracker,timed_endpoints,17150
 slot_tracker,wire_length_um,219837
+slot_tracker_1ghz,bench_cycles,3158
+slot_tracker_1ghz,bench_release_latency_max,10
+slot_tracker_1ghz,bench_stamps_in_per_kcycle,1000
+slot_tracker_1ghz,bench_stamps_retired_per_kcycle,1000
+slot_tracker_1ghz,bench_ticket_latency_max,8
+slot_tracker_1ghz,cell_area_um2,3988.05
+slot_tracker_1ghz,core_area_um2,11386
+slot_tracker_1ghz,die_area_um2,11851.7
+slot_tracker_1ghz,excepted_endpoints,0
+slot_tracker_1ghz,exceptions,2
+slot_tracker_1ghz,hold_slack_ns,0.008398
+slot_tracker_1ghz,period_ns,1
+slot_tracker_1ghz,power_mw,27.6565
+slot_tracker_1ghz,setup_slack_ns,0.029733
+slot_tracker_1ghz,synth_cells,26099
+slot_tracker_1ghz,timed_endpoints,17150
+slot_tracker_1ghz,wire_length_um,222648
