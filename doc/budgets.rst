@@ -319,3 +319,137 @@ inside the tracker and crosses no partition pin.
 
 Only setup at SS in mode ``func`` is split by group. Hold at FF and mode
 ``shift`` are timed by flat timing as a whole, not group by group.
+
+Speed grade 1 GHz
+-----------------
+
+The speed grade keeps the split of every crossing: 70% of the period outside
+each partition port, which at 1.0 ns is 700 ps, shared as 400 ps of channel
+wire and 300 ps for the other level, and 300 ps inside the partition (266 ps
+after the setup uncertainty). The constraints are the partitions' own SDCs,
+sourced by ``constraints/epoch_bank_1ghz.sdc`` and
+``constraints/slot_tracker_1ghz.sdc`` with the period at 1,000 ps, so every
+budget scales with it. The release port's split at the block's pins becomes
+300 ps inside the tracker, 250 ps for the top's wire and 450 ps (45%) for
+shader export.
+
+The split was read again from flat paths at 1.0 ns before the grade was
+built: on release 1.2's layouts every crossing meets the grade's period
+(run record grade-read-1), with the partition well inside its share on
+each of the two groups with least slack. The table gives the worst slack of
+each group over its copies, flat at SS in mode ``func``, on release 1.2's
+layouts at 1.0 ns and on the grade's own (``make flat-timing-1ghz``, file
+``groups_func_SS.txt``, from the outputs of run signoff-8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 18 16 16 18
+
+   * - group
+     - direction
+     - other level
+     - release 1.2 at 1.0 ns (ps)
+     - 1 GHz grade (ps)
+     - worst copy in the grade
+   * - bank quad
+     - in
+     - top, ``u_hub``
+     - +348.9
+     - +349.2
+     - ``u_bank3``
+   * - bank quad credit
+     - out
+     - top, ``u_hub``
+     - +121.7
+     - +172.6
+     - ``u_bank3``
+   * - bank result
+     - out
+     - top, ``u_join``
+     - +251.0
+     - +288.9
+     - ``u_bank2``
+   * - bank retire
+     - in
+     - ``u_slot_tracker``
+     - +276.5
+     - +301.5
+     - ``u_bank3``
+   * - bank wake
+     - out
+     - ``u_slot_tracker``
+     - +379.7
+     - +441.4
+     - ``u_bank3``
+   * - bank waiter free
+     - out
+     - top, ``u_hub``
+     - +11.0
+     - +90.3
+     - ``u_bank2``
+   * - bank hold limit
+     - in
+     - top, ``u_reg_core``
+     - +412.2
+     - +471.1
+     - ``u_bank0``
+   * - bank status
+     - out
+     - top, ``u_reg_core``
+     - +53.6
+     - +138.5
+     - ``u_bank0``
+   * - tracker alloc
+     - in
+     - top, ``u_hub``
+     - +434.0
+     - +407.8
+     -
+   * - tracker alloc
+     - out
+     - top, ``u_hub``
+     - +219.0
+     - +217.7
+     -
+   * - tracker record
+     - in
+     - top, ``u_join``
+     - +482.8
+     - +512.5
+     -
+   * - tracker lookup
+     - in
+     - top, ``u_retire_queue``
+     - +505.8
+     - +620.6
+     -
+   * - tracker entry
+     - out
+     - the four banks
+     - +276.5
+     - +301.5
+     -
+   * - tracker wake
+     - in
+     - the four banks
+     - +379.7
+     - +441.4
+     -
+   * - tracker release
+     - out
+     - shader export, outside the block
+     - +195.3
+     - +224.1
+     -
+   * - tracker status
+     - out
+     - top, ``u_reg_core``
+     - +65.7
+     - +142.3
+     -
+
+The bank's waiter free output, which had least slack on release 1.2's
+layouts at 1.0 ns (+11.0 ps into the hub's credit sum), has +90.3 ps in the
+grade, whose top was synthesized and repaired for 1.0 ns; that path was not
+split into its parts again. No group needs a new split. Hold and mode ``shift`` are timed by flat timing
+as a whole, as at 875 MHz.

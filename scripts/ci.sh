@@ -63,16 +63,21 @@ step signoff-epoch_bank verdict '^SIGNOFF (PASS|OPEN|PARTIAL)' \
 
 # Stepping A1 and the 1 GHz speed grade, which runs A1's RTL and testbench:
 # patched sources, locked limits, design descriptions and the testbench at
-# each configuration's clock. Each run takes about a minute at 2 threads, so
-# the lane ends well before the top's mutant proofs. Their mutants are left
-# to make signoff.
+# each configuration's clock, in two lanes. Each run takes about a minute at
+# 2 threads, so the lanes end near the top's mutant proofs. Their mutants are
+# left to make signoff.
 (
   background_lane
   step a1-src make a1-src
-  for config in cuyo_rou_a1 cuyo_rou_eco_a1 epoch_bank_1ghz slot_tracker_1ghz cuyo_rou_1ghz; do
-    step signoff-$config verdict '^SIGNOFF (PASS|OPEN|PARTIAL)' \
-      signoff run signoff/$config.toml --only lock,design,bench --out $out/$config -j 2
+  for configs in "cuyo_rou_a1 cuyo_rou_eco_a1" "epoch_bank_1ghz slot_tracker_1ghz cuyo_rou_1ghz"; do
+    (
+      for config in $configs; do
+        step signoff-$config verdict '^SIGNOFF (PASS|OPEN|PARTIAL)' \
+          signoff run signoff/$config.toml --only lock,design,bench --out $out/$config -j 2
+      done
+    ) &
   done
+  wait
 ) &
 
 # Reference model and the checks on their broken cases
