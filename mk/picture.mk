@@ -24,7 +24,8 @@ layout-pictures-a1:
 	    --out runs/cuyo_rou$$([ $$revision = eco ] && echo _eco)_a1.png || exit 1; \
 	done
 
-# Draw the 1 GHz speed grade: its top, with its SLVT cells marked, and the
+# Draw the 1 GHz speed grade: its top, with its SLVT logic cells marked (not
+# the SLVT fillers beside them), and the
 # routed pictures of its partitions
 PICTURE_LEFS_1GHZ := $(filter-out build/%,$(PICTURE_LEFS)) \
   build/1ghz/epoch_bank/results/epoch_bank.lef build/1ghz/slot_tracker/results/slot_tracker.lef
@@ -32,7 +33,7 @@ PICTURE_LEFS_1GHZ := $(filter-out build/%,$(PICTURE_LEFS)) \
 layout-pictures-1ghz:
 	$(PICTURE_PYTHON) scripts/layout_picture.py --def build/1ghz/cuyo_rou/results/6_final.def --lef $(PICTURE_LEFS_1GHZ) \
 	  --mark $$(awk '/^COMPONENTS/,/^END COMPONENTS/' build/1ghz/cuyo_rou/results/6_final.def \
-	    | awk '$$1 == "-" && $$3 ~ /_SL$$/ {print $$2}') \
+	    | awk '$$1 == "-" && $$3 ~ /_SL$$/ && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ {print $$2}') \
 	  --out runs/cuyo_rou_1ghz.png
 	for level in epoch_bank slot_tracker; do \
 	  $(MAKE) --no-print-directory grade-image-$$level && cp build/1ghz/$$level/reports/6_final.png runs/$${level}_1ghz.png || exit 1; \

@@ -16,6 +16,8 @@ PARTITION_SLOW_LIBS ?= $(foreach part,$(PARTITIONS),$(PARTITION_DIR)/$(part)/res
 PARTITION_TYPICAL_LIBS ?= $(foreach part,$(PARTITIONS),$(PARTITION_DIR)/$(part)/results/$(part)_TT.lib)
 PARTITION_FAST_LIBS ?= $(foreach part,$(PARTITIONS),$(PARTITION_DIR)/$(part)/results/$(part)_FF.lib)
 export MACRO_LEFS += $(PARTITION_LEFS)
+# Synthesis is redone when a partition's abstract or slow view changes
+SYNTH_VIEW_FILES = $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS)
 export SLOW_LIB_FILES += $(PARTITION_SLOW_LIBS)
 export TYPICAL_LIB_FILES += $(PARTITION_TYPICAL_LIBS)
 export FAST_LIB_FILES += $(PARTITION_FAST_LIBS)
