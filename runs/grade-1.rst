@@ -7,7 +7,8 @@ grade-cuyo_rou``), with the decisions of run record grade-read-1: RVT, LVT
 and SLVT in synthesis and in every repair, release 1.2's cores and pins,
 and no other change of settings. Every level met 1.0 ns at the first
 build, so no second attempt was made, and no cell was swapped on a routed
-database. Router figures are the flow's own at SS and FF on its estimated
+database. The top was built twice from the same decisions (The top's
+synthesis, below); its figures here are those of the second build. Router figures are the flow's own at SS and FF on its estimated
 or extracted wires; sign-off figures are from ``signoff run`` of each
 grade configuration on the same build.
 
@@ -31,6 +32,21 @@ scripts, not of the design.
   1.2's routed layout (``flow/common/pins_from_def.tcl``), with its
   placement status, and the partitions' view constraints copy the sourced
   level SDC.
+
+The top's synthesis
+-------------------
+
+The top's first build synthesized A1's RTL against the partitions' views
+of the second trial, whose pins had not yet been copied: the key of the
+top's synthesis held the names of the partition views, not their content,
+while every later stage's key held their content. The first start of the
+clean run signoff-8 found its top netlist different from this build's (4,227
+cells against 4,306) and was stopped before any sign-off ran. The synthesis
+key now holds the partitions' abstracts and slow views
+(``SYNTH_VIEW_FILES``); release 1.2 rebuilt with it gave byte-equal results
+at every level, and the grade's top was built again, equal byte for byte to
+the stopped run's. The first top build had read +81.3 ps setup and +9.9 ps
+hold at sign-off, with 139 SLVT cells (2.2%).
 
 Router timing by stage
 ----------------------
@@ -65,15 +81,15 @@ sets the scan enable free, so its hold covers the shift paths too.
      - +29.7
      - +8.4
    * - ``cuyo_rou``
-     - +64.2
-     - +42.4 / +10.5
-     - +25.3 / +10.4
-     - +68.6 / +10.1
      - +81.3
-     - +9.9
+     - +29.1 / +10.1
+     - +81.4 / +13.6
+     - +100.6 / +9.6
+     - +137.4
+     - +9.1
 
 The router's routed slack is within 2 ps of sign-off's in the partitions and
-12.7 ps below it at the top, so the stages aimed at the grade's clock, and
+36.8 ps below it at the top, so the stages aimed at the grade's clock, and
 sign-off saw no gap that the flow had not.
 
 Threshold flavours and area
@@ -121,7 +137,7 @@ floorplan check's (``make check-floorplan-1ghz``), cell area sign-off's.
      - 3,114 (10.3%)
      - 82.2%
      - 55.2%
-     - see run signoff-8
+     - 3,988.1
    * - top, release 1.2 (A1)
      - 6,349
      - 0
@@ -130,12 +146,12 @@ floorplan check's (``make check-floorplan-1ghz``), cell area sign-off's.
      - (no target)
      - 877.8
    * - top, 1 GHz
-     - 6,398
-     - 139 (2.2%)
-     - 418 (6.5%)
-     - 91.3%
+     - 6,497
+     - 239 (3.7%)
+     - 443 (6.8%)
+     - 89.5%
      - (no target)
-     - see run signoff-8
+     - 888.9
 
 The bank came out smaller than release 1.2's: synthesis at 1.0 ns with SLVT
 at hand built 17,505 cells against 17,585, and repair needed less. No level
@@ -181,6 +197,6 @@ Pins counts every cell pin on the path, two for each cell.
 Synthesis at 1.0 ns did most of the work: it built the free pick, the
 lookup and the free pointer anew with fewer or faster stages, mostly of
 RVT and LVT cells, and the release pick and the occupancy count took the
-most SLVT. At the top, the 139 SLVT cells sit in the horizontal and centre
+most SLVT. At the top, the 239 SLVT cells sit in the horizontal and centre
 channels (``runs/cuyo_rou_1ghz.png`` marks each in magenta); which paths
 they serve was not read.

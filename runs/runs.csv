@@ -54,3 +54,9 @@ signoff-7,cuyo_rou,signoff,148.5,0.0,7.2,0,0,46633,6349,5095957
 signoff-7,cuyo_rou_eco,signoff,122.0,0.0,7.2,0,0,46642,6434,5095957
 signoff-7,cuyo_rou_a1,signoff,148.9,0.0,7.2,0,0,46633,6349,5095957
 signoff-7,cuyo_rou_eco_a1,signoff,121.4,0.0,7.2,0,0,46642,6434,5095957
+grade-read-1,cuyo_rou_1ghz,flat,-91.7,-18129.6,10.9,,,,112478,0be5e89
+grade-1,epoch_bank_1ghz,signoff,37.2,0.0,12.5,0,0,,18905,af0a096
+grade-1,slot_tracker_1ghz,signoff,29.7,0.0,8.4,0,0,,30208,af0a096
+grade-1,cuyo_rou_1ghz,signoff,137.4,0.0,9.1,0,0,,6497,45cd53b
+ci-8,all,ci,,,,,,,,a12dfcc
+ci-9,all,ci,,,,,,,,76f8cb3

@@ -22,19 +22,19 @@ cuyo_rou_1ghz,bench_release_latency_max,10
 cuyo_rou_1ghz,bench_stamps_in_per_kcycle,1000
 cuyo_rou_1ghz,bench_stamps_retired_per_kcycle,1000
 cuyo_rou_1ghz,bench_ticket_latency_max,8
-cuyo_rou_1ghz,cell_area_um2,874.844
+cuyo_rou_1ghz,cell_area_um2,888.855
 cuyo_rou_1ghz,core_area_um2,71484.5
 cuyo_rou_1ghz,die_area_um2,72649.9
 cuyo_rou_1ghz,excepted_endpoints,760
 cuyo_rou_1ghz,exceptions,8
-cuyo_rou_1ghz,hold_slack_ns,0.00995
+cuyo_rou_1ghz,hold_slack_ns,0.009056
 cuyo_rou_1ghz,max_delays_ns,11
 cuyo_rou_1ghz,period_ns,1
-cuyo_rou_1ghz,power_mw,118.689
-cuyo_rou_1ghz,setup_slack_ns,0.081263
-cuyo_rou_1ghz,synth_cells,4301
+cuyo_rou_1ghz,power_mw,118.726
+cuyo_rou_1ghz,setup_slack_ns,0.137374
+cuyo_rou_1ghz,synth_cells,4222
 cuyo_rou_1ghz,timed_endpoints,5310
-cuyo_rou_1ghz,wire_length_um,70520.7
+cuyo_rou_1ghz,wire_length_um,70747.3
 cuyo_rou_a1,bench_cycles,3163
 cuyo_rou_a1,bench_release_latency_max,10
 cuyo_rou_a1,bench_stamps_in_per_kcycle,1000
