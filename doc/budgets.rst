@@ -355,101 +355,101 @@ layouts at 1.0 ns and on the grade's own (``make flat-timing-1ghz``, file
      - in
      - top, ``u_hub``
      - +348.9
-     - +349.2
+     - +316.5
      - ``u_bank3``
    * - bank quad credit
      - out
      - top, ``u_hub``
      - +121.7
-     - +172.6
+     - +193.1
      - ``u_bank3``
    * - bank result
      - out
      - top, ``u_join``
      - +251.0
-     - +288.9
+     - +208.7
      - ``u_bank2``
    * - bank retire
      - in
      - ``u_slot_tracker``
      - +276.5
-     - +301.5
+     - +343.3
      - ``u_bank3``
    * - bank wake
      - out
      - ``u_slot_tracker``
      - +379.7
-     - +441.4
+     - +405.2
      - ``u_bank3``
    * - bank waiter free
      - out
      - top, ``u_hub``
      - +11.0
-     - +90.3
+     - +140.7
      - ``u_bank2``
    * - bank hold limit
      - in
      - top, ``u_reg_core``
      - +412.2
-     - +471.1
+     - +463.2
      - ``u_bank0``
    * - bank status
      - out
      - top, ``u_reg_core``
      - +53.6
-     - +138.5
-     - ``u_bank0``
+     - +191.4
+     - ``u_bank3``
    * - tracker alloc
      - in
      - top, ``u_hub``
      - +434.0
-     - +407.8
+     - +294.3
      -
    * - tracker alloc
      - out
      - top, ``u_hub``
      - +219.0
-     - +217.7
+     - +307.0
      -
    * - tracker record
      - in
      - top, ``u_join``
      - +482.8
-     - +512.5
+     - +448.2
      -
    * - tracker lookup
      - in
      - top, ``u_retire_queue``
      - +505.8
-     - +620.6
+     - +534.7
      -
    * - tracker entry
      - out
      - the four banks
      - +276.5
-     - +301.5
+     - +343.3
      -
    * - tracker wake
      - in
      - the four banks
      - +379.7
-     - +441.4
+     - +405.2
      -
    * - tracker release
      - out
      - shader export, outside the block
      - +195.3
-     - +224.1
+     - +252.0
      -
    * - tracker status
      - out
      - top, ``u_reg_core``
      - +65.7
-     - +142.3
+     - +148.3
      -
 
 The bank's waiter free output, which had least slack on release 1.2's
-layouts at 1.0 ns (+11.0 ps into the hub's credit sum), has +90.3 ps in the
+layouts at 1.0 ns (+11.0 ps into the hub's credit sum), has +140.7 ps in the
 grade, whose top was synthesized and repaired for 1.0 ns; that path was not
 split into its parts again. No group needs a new split. Hold and mode ``shift`` are timed by flat timing
 as a whole, as at 875 MHz.

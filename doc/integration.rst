@@ -395,3 +395,52 @@ before its last try (run record a1-1); the figures above replace it. The
 path runs from the tracker's ``scan_out[3]`` down the centre channel through
 five buffers, and one of its nets, whose wire A1 leaves as it was, gains
 2.1 fF of coupling to A1's new wires beside it.
+
+Speed grade 1 GHz
+-----------------
+
+The speed grade (release 1.3) is the base revision with stepping A1's
+function, built again for a 1.0 ns core clock. For chip integration it
+changes the clock, the views and the power, and nothing at the block's edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - the grade against A1 of the base revision
+   * - clock
+     - ``clk`` at 1 GHz in mode ``func`` (1,000 ps); ``s_axi_aclk`` at 437.5
+       MHz and mode ``shift`` at 100 MHz as before. The port budgets are the
+       same shares of the period, so at 1 GHz the raster and ticket ports
+       leave you 400 ps and retire and release 450 ps, counted from the
+       mean clock arrival at the block's port registers, and the register
+       bus 914 ps as before. The block's tree adds up to 295.0 ps from
+       ``clk`` to its registers at SS (595 ps allowed).
+   * - pins, LEF, outline, layers
+     - unchanged: sign-off's frozen check of each grade level keeps the
+       ports, the pins, their order and the outline of release 1.2's
+       layout of the same level, and the grade's top keeps those of A1's
+       base top. A chip floorplan made for the base revision takes the grade
+       unchanged.
+   * - registers and function
+     - A1's: ``CTRL[2]`` ``ERROR_STOP``, ``ID`` 0x524F5502. The latency in
+       cycles and the throughput are A1's.
+   * - scan
+     - 16 chains, as in A1, with 21,537 flops: the grade's ``ERROR_STOP`` is
+       a flop of its own, synthesized from A1's RTL, beside the spare flops
+   * - views to take
+     - ``make handoff-1ghz`` writes them to ``build/handoff/1ghz``, with the
+       same files as the other revisions' and the SDC at 1 GHz. Take the
+       grade's views for a 1 GHz chip: release 1.2's models are timed at
+       875 MHz and hold the release 1.2 netlists.
+   * - power
+     - 118.73 mW at TT on the testbench's workload at 1 GHz (107.45 mW for
+       A1 at 875 MHz), 170 mA at 0.7 V; leakage at SS 3.584 mW (3.328 mW)
+   * - static drop from the M7 pins
+     - VDD 0.664% and VSS 0.461% (0.611% and 0.416%); with the worst
+       partition's own drop 0.889% and 0.697%
+
+In run signoff-8 the grade's SS model agrees with its routed top within 1.2
+ps of setup slack and its FF model within 0.8 ps of hold slack, on every
+port group but the resets (``model_check.txt``).
