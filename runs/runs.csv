@@ -70,3 +70,4 @@ signoff-8,epoch_bank_1ghz,signoff,37.2,0.0,12.5,0,0,,18905,1271019
 signoff-8,slot_tracker_1ghz,signoff,29.7,0.0,8.4,0,0,,30208,1271019
 signoff-8,cuyo_rou_1ghz,signoff,137.4,0.0,9.1,0,0,,6497,1271019
 signoff-8,cuyo_rou_1ghz,flat,59.8,0.0,9.1,,,,112349,1271019
+ci-10,all,ci,,,,,,,,1271019
