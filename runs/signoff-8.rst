@@ -304,3 +304,11 @@ cuyo_rou_a1 and cuyo_rou_1ghz
      - +26.1
      - u_hub.offered$_SDFF_PP0_/QN to u_hub.bank_credit[1][3]$_SDFF_PP1_/SI
 
+
+The record
+----------
+
+The record check passed in every configuration of the run that reached it
+(``cuyo_rou_eco_a1`` in its rerun), so ``runs/signoff.csv`` was not renewed:
+release 1.2's rows are signoff-7's, and the grade's rows are those of the
+whole sign-off runs of run record grade-1, which this run matched.
