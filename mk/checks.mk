@@ -10,7 +10,7 @@ PARTITION_COPIES := u_bank0=epoch_bank u_bank1=epoch_bank u_bank2=epoch_bank u_b
 
 .PHONY: check-floorplan check-targets check-targets-eco check-flat-clock check-selftests flat-timing flat-timing-eco \
   flat-timing-selftest check-eco-budgets check-targets-a1 check-targets-eco-a1 flat-timing-a1 flat-timing-eco-a1 \
-  check-eco-budgets-a1
+  check-eco-budgets-a1 check-views
 
 # Floorplan and scan targets of every level's final layout
 check-floorplan:
@@ -101,10 +101,21 @@ check-eco-budgets-a1:
 	python3 scripts/check_eco_budgets.py --timing $(SIGNOFF_OUT)/cuyo_rou_eco_a1/timing \
 	  --def build/a1/eco/results/6_final.def
 
+# Corner order of the timing views that the top and the chip read
+# Each partition's views and each revision's hand-off views must be faster at
+# TT than at SS and at FF than at TT, arc by arc, so that no fast view holds
+# the slow corner's delays.
+HANDOFF_REVISIONS := base eco base_a1 eco_a1
+check-views:
+	python3 scripts/view_corners.py --level epoch_bank=build/epoch_bank/results \
+	  --level slot_tracker=build/slot_tracker/results \
+	  $(foreach revision,$(HANDOFF_REVISIONS),--level cuyo_rou=build/handoff/$(revision))
+
 # Each own check fails on its broken case
 check-selftests:
 	python3 scripts/check_eco_budgets.py --selftest
 	python3 scripts/check_floorplan.py --selftest
 	python3 scripts/check_targets.py selftest
 	python3 scripts/check_flat_clock.py --selftest
+	python3 scripts/view_corners.py --selftest
 	python3 scripts/flat_timing.py --selftest --work $(FLAT_TIMING_WORK) --threads $(FLAT_THREADS)

@@ -31,7 +31,7 @@ GRADE_LEVELS := epoch_bank slot_tracker cuyo_rou
 grade_def = build/1ghz/$(1)/results/6_final.def
 GRADE_PARTITION_LEFS := build/1ghz/epoch_bank/results/epoch_bank.lef build/1ghz/slot_tracker/results/slot_tracker.lef
 
-.PHONY: check-floorplan-1ghz check-targets-1ghz check-flat-clock-1ghz flat-timing-1ghz flat-kinds-1ghz \
+.PHONY: check-views-1ghz check-floorplan-1ghz check-targets-1ghz check-flat-clock-1ghz flat-timing-1ghz flat-kinds-1ghz \
   $(addprefix scan-1ghz-,$(GRADE_LEVELS))
 
 # Utilization at the specification's 50% and 54%, macros, pins, layers and chains
@@ -49,6 +49,11 @@ check-targets-1ghz:
 	  $(SIGNOFF_OUT)/epoch_bank_1ghz/report.json $(SIGNOFF_OUT)/slot_tracker_1ghz/report.json
 
 # Insertion delay at SS over the whole hierarchy
+# Corner order of the grade's partition views and of its hand-off views
+check-views-1ghz:
+	python3 scripts/view_corners.py --level epoch_bank=build/1ghz/epoch_bank/results \
+	  --level slot_tracker=build/1ghz/slot_tracker/results --level cuyo_rou=build/handoff/1ghz
+
 check-flat-clock-1ghz:
 	python3 scripts/check_flat_clock.py --sdc constraints/cuyo_rou_1ghz.sdc \
 	  --netlist $(SIGNOFF_OUT)/epoch_bank_1ghz/layout/final.v $(SIGNOFF_OUT)/slot_tracker_1ghz/layout/final.v \

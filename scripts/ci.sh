@@ -87,6 +87,7 @@ step signoff-epoch_bank verdict '^SIGNOFF (PASS|OPEN|PARTIAL)' \
   step selftest-floorplan python3 scripts/check_floorplan.py --selftest
   step selftest-targets python3 scripts/check_targets.py selftest
   step selftest-flat-clock python3 scripts/check_flat_clock.py --selftest
+  step selftest-view-corners python3 scripts/view_corners.py --selftest
   step selftest-scan make scan-selftest
   step selftest-flat-timing python3 scripts/flat_timing.py --selftest
   step selftest-eco-budgets python3 scripts/check_eco_budgets.py --selftest

@@ -86,11 +86,13 @@ item build-cuyo_rou_1ghz "a1-src build-cuyo_rou_a1 build-epoch_bank_1ghz build-s
   item handoff build-cuyo_rou_eco $submake handoff
   item handoff-selftest handoff $submake handoff-selftest
   item handoff-a1 "build-cuyo_rou_a1 build-cuyo_rou_eco_a1" $submake handoff-a1
+  item check-views "handoff handoff-a1" $submake check-views
   item check-floorplan-1ghz build-cuyo_rou_1ghz $submake check-floorplan-1ghz
   for level in epoch_bank slot_tracker cuyo_rou; do
     item scan-${level}_1ghz build-cuyo_rou_1ghz $submake scan-1ghz-$level
   done
   item handoff-1ghz build-cuyo_rou_1ghz $submake handoff-1ghz
+  item check-views-1ghz handoff-1ghz $submake check-views-1ghz
   item leakage "build-cuyo_rou_a1 build-cuyo_rou_1ghz" sh -c "$submake leakage-release && $submake leakage-1ghz"
 ) &
 build_lane=$!
