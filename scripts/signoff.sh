@@ -6,6 +6,11 @@ cd "$(dirname "$0")/.."
 
 out=${SIGNOFF_OUT:-build/signoff}
 jobs=${SIGNOFF_JOBS:-8}
+# With SIGNOFF_RECORD=1 each sign-off run writes its figures to runs/signoff.csv
+record=()
+if [ "${SIGNOFF_RECORD:-}" = 1 ]; then
+  record=(--record)
+fi
 logs=$out/logs
 table=$out/summary.txt
 submake="${MAKE:-make} --no-print-directory"
@@ -102,7 +107,7 @@ build_lane=$!
 # mutant proofs, so a second whole run beside it would oversubscribe the
 # machine and could push a check past its time-out.
 for level in epoch_bank slot_tracker cuyo_rou cuyo_rou_eco; do
-  item signoff-$level build-$level signoff run signoff/$level.toml --out "$out/$level" -j "$jobs"
+  item signoff-$level build-$level signoff run signoff/$level.toml --out "$out/$level" -j "$jobs" "${record[@]}"
 done
 
 # Run A0's own checks on sign-off's outputs, beside A1's sign-off runs
@@ -119,7 +124,7 @@ a0_lane=$!
 
 # Sign off stepping A1 of each revision, one whole run at a time
 for level in cuyo_rou_a1 cuyo_rou_eco_a1; do
-  item signoff-$level "a1-src synth-a1 build-$level" signoff run signoff/$level.toml --out "$out/$level" -j "$jobs"
+  item signoff-$level "a1-src synth-a1 build-$level" signoff run signoff/$level.toml --out "$out/$level" -j "$jobs" "${record[@]}"
 done
 
 # Run A1's own checks on sign-off's outputs, beside the grade's sign-off runs
@@ -136,7 +141,7 @@ a1_lane=$!
 # Sign off the 1 GHz speed grade, one whole run at a time, the partitions
 # first, since the top's levels check reads their reports
 for level in epoch_bank_1ghz slot_tracker_1ghz cuyo_rou_1ghz; do
-  item signoff-$level build-cuyo_rou_1ghz signoff run signoff/$level.toml --out "$out/$level" -j "$jobs"
+  item signoff-$level build-cuyo_rou_1ghz signoff run signoff/$level.toml --out "$out/$level" -j "$jobs" "${record[@]}"
 done
 
 # Run the grade's own checks on sign-off's outputs: the SLVT share, the
