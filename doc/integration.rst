@@ -272,6 +272,13 @@ the repository.
      - the constraints of each mode, written out so that they need no other
        file (the ECO's with its 50% budgets)
 
+Each timing model is written in a session that loads its own corner's
+libraries alone, so that the FF model carries the fast corner's delays and
+not the slow one's, which would hide hold misses in the chip; the partition
+views inside the top are written the same way. ``make check-views`` (and
+``check-views-1ghz`` for the speed grade) reads every such set and finds
+each delay arc faster at TT than at SS and at FF than at TT.
+
 Read the LEF after the kit's technology LEF. The kit has one extraction rules
 file, so the three corners of a level hold the same extraction. Read the
 partitions' SPEF under their instances with ``read_spef -path``:
