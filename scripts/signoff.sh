@@ -4,6 +4,15 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# Run the Yosys steps of the sign-off command on one thread
+# Its multithreaded opt_clean is not repeatable under load: in run signoff-9
+# the reading of the grade top's RTL for the mutant check removed 134 more
+# cells than nine reads of the same script by hand (the tracker's free pick
+# among them), and every bench run then failed on that netlist; in run
+# signoff-8 the same step stalled in opt_clean for 15 minutes. No check is
+# changed by this, only the thread count of the tool that it runs.
+export YOSYS_MAX_THREADS=1
+
 out=${SIGNOFF_OUT:-build/signoff}
 jobs=${SIGNOFF_JOBS:-8}
 # With SIGNOFF_RECORD=1 each sign-off run writes its figures to runs/signoff.csv
