@@ -80,3 +80,14 @@ signoff-9,cuyo_rou_eco_a1,signoff,121.4,0.0,7.2,0,0,46642,6434,596efbf
 signoff-9,epoch_bank_1ghz,signoff,37.2,0.0,12.5,0,0,,18905,596efbf
 signoff-9,slot_tracker_1ghz,signoff,29.7,0.0,8.4,0,0,,30208,596efbf
 signoff-9,cuyo_rou_1ghz,signoff,137.4,0.0,9.1,0,0,,6497,596efbf
+signoff-10,epoch_bank,signoff,68.0,0.0,8.1,0,0,4085,19069,f3d530a
+signoff-10,slot_tracker,signoff,37.7,0.0,10.4,0,0,6257,29829,f3d530a
+signoff-10,cuyo_rou,signoff,148.5,0.0,7.2,0,0,46633,6349,f3d530a
+signoff-10,cuyo_rou_eco,signoff,122.0,0.0,7.2,0,0,46642,6434,f3d530a
+signoff-10,cuyo_rou_a1,signoff,148.9,0.0,7.2,0,0,46633,6349,f3d530a
+signoff-10,cuyo_rou_eco_a1,signoff,121.4,0.0,7.2,0,0,46642,6434,f3d530a
+signoff-10,epoch_bank_1ghz,signoff,37.2,0.0,12.5,0,0,,18905,f3d530a
+signoff-10,slot_tracker_1ghz,signoff,29.7,0.0,8.4,0,0,,30208,f3d530a
+signoff-10,cuyo_rou_1ghz,signoff,137.4,0.0,9.1,0,0,,6497,f3d530a
+signoff-10,cuyo_rou_1ghz,flat,59.8,0.0,9.1,,,,112349,f3d530a
+ci-11,all,ci,,,,,,,,f3d530a
