@@ -91,3 +91,12 @@ signoff-10,slot_tracker_1ghz,signoff,29.7,0.0,8.4,0,0,,30208,f3d530a
 signoff-10,cuyo_rou_1ghz,signoff,137.4,0.0,9.1,0,0,,6497,f3d530a
 signoff-10,cuyo_rou_1ghz,flat,59.8,0.0,9.1,,,,112349,f3d530a
 ci-11,all,ci,,,,,,,,f3d530a
+drc-review-1,cuyo_rou_1ghz,drc,,,,,0,,,f3d530a
+drc-review-1,cuyo_rou_a1,drc,,,,,0,,,f3d530a
+drc-review-1,cuyo_rou_eco_a1,drc,,,,,0,,,f3d530a
+drc-review-1,cuyo_rou,drc,,,,,0,,,f3d530a
+drc-review-1,cuyo_rou_eco,drc,,,,,0,,,f3d530a
+drc-review-1,epoch_bank,drc,,,,,0,,,f3d530a
+drc-review-1,slot_tracker,drc,,,,,0,,,f3d530a
+drc-review-1,epoch_bank_1ghz,drc,,,,,0,,,f3d530a
+drc-review-1,slot_tracker_1ghz,drc,,,,,0,,,f3d530a
