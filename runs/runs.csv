@@ -100,3 +100,4 @@ drc-review-1,epoch_bank,drc,,,,,0,,,f3d530a
 drc-review-1,slot_tracker,drc,,,,,0,,,f3d530a
 drc-review-1,epoch_bank_1ghz,drc,,,,,0,,,f3d530a
 drc-review-1,slot_tracker_1ghz,drc,,,,,0,,,f3d530a
+ci-12,all,ci,,,,,,,,a288527
