@@ -97,8 +97,8 @@ leakage_views_release = build/epoch_bank/results/epoch_bank_SS.lib build/slot_tr
 leakage_views_1ghz = build/1ghz/epoch_bank/results/epoch_bank_SS.lib build/1ghz/slot_tracker/results/slot_tracker_SS.lib
 leakage_copies = $(if $(filter epoch_bank,$(1)),4,1)
 
-.PHONY: leakage-release leakage-1ghz
-leakage-release leakage-1ghz: leakage-%:
+.PHONY: leakage-release leakage-1ghz leakage-b0
+leakage-release leakage-1ghz leakage-b0: leakage-%:
 	@mkdir -p $(LEAKAGE_WORK)/$*
 	@set -e; rm -f $(LEAKAGE_WORK)/$*/total.txt; \
 	$(foreach level,$(GRADE_LEVELS), \

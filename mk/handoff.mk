@@ -1,6 +1,6 @@
 # Hand-off views
 
-.PHONY: handoff handoff-base handoff-eco handoff-selftest handoff-a1 handoff-base_a1 handoff-eco_a1 handoff-1ghz
+.PHONY: handoff handoff-base handoff-eco handoff-selftest handoff-a1 handoff-base_a1 handoff-eco_a1 handoff-1ghz handoff-b0
 
 ifndef HANDOFF_VIEWS
 
@@ -15,6 +15,10 @@ handoff handoff-base handoff-eco handoff-selftest handoff-a1 handoff-base_a1 han
 handoff-1ghz:
 	+$(HANDOFF_MAKE) GRADE=1ghz $@
 
+# Stepping B0's top, with its own settings and partitions
+handoff-b0:
+	+$(HANDOFF_MAKE) GRADE=b0 $@
+
 else
 
 SHELL := /bin/bash
@@ -26,8 +30,10 @@ export FLOW_DIR := flow
 include $(FLOW_DIR)/common/platform.mk
 include $(FLOW_DIR)/$(LEVEL)/config.mk
 GRADE ?=
+# Stepping B0 keeps its settings in a folder of its own
+SETTINGS_DIR ?= $(if $(filter b0,$(GRADE)),stepping_b0,grade_$(GRADE))
 ifneq ($(GRADE),)
-include $(FLOW_DIR)/grade_$(GRADE)/$(LEVEL).mk
+include $(FLOW_DIR)/$(SETTINGS_DIR)/$(LEVEL).mk
 endif
 include tools/tools.mk
 export NUM_CORES = 4
@@ -71,7 +77,7 @@ eco_a1_BUILD := make a1-$(LEVEL)_eco
 # Its views are made in a make of their own, since the libraries differ.
 $(GRADE)_SOURCE := build/$(GRADE)/$(LEVEL)/results
 $(GRADE)_SDC := $(SDC_FILE)
-$(GRADE)_BUILD := make grade-$(LEVEL)
+$(GRADE)_BUILD := make $(if $(filter b0,$(GRADE)),b0,grade)-$(LEVEL)
 VIEW_REVISIONS := $(if $(GRADE),$(GRADE),$(REVISIONS) $(A1_REVISIONS))
 
 # Stop with the target that builds a missing database

@@ -10,8 +10,10 @@ include $(FLOW_DIR)/$(LEVEL)/config.mk
 
 # A speed grade's settings, over the top's own, and its own build folder
 GRADE ?=
+# Stepping B0 keeps its settings in a folder of its own
+SETTINGS_DIR ?= $(if $(filter b0,$(GRADE)),stepping_b0,grade_$(GRADE))
 ifneq ($(GRADE),)
-include $(FLOW_DIR)/grade_$(GRADE)/$(LEVEL).mk
+include $(FLOW_DIR)/$(SETTINGS_DIR)/$(LEVEL).mk
 endif
 include tools/tools.mk
 
