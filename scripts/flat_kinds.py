@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
 # Flat setup paths by kind
-#
-# Reads the summary of one flat timing session (MODE_CORNER.txt of
-# flat_timing.py, run with --paths large enough to list every endpoint that
-# matters) and sorts its paths by kind: inside each level, partition to the
-# top's registers and back, partition to partition, the top's ports, register
-# file to logic and back, and the two tracker paths that the speed grade's
-# plan names. Each endpoint is listed once, with its worst path, so a kind is
-# seen only where it holds an endpoint's worst path. The report says how many
-# endpoints the summary lists and the least slack among them, so that a kind
-# missing from the list is read as "above that slack", not as absent.
-#
-# This is a report, not a check: it passes or fails nothing, but it stops on
-# a summary that it cannot read.
 
 import argparse
 import re
@@ -32,6 +19,7 @@ def level(name):
 
 def kinds(start, end):
     found = []
+    # Tracker paths named in the speed grade's plan
     if start.startswith("u_slot_tracker/u_state.free[") and end.startswith("u_slot_tracker/queue_slot["):
         found.append("tracker: free pick into queue_slot")
     if start.startswith("u_slot_tracker/release_slot["):
@@ -75,6 +63,8 @@ def main():
     for slack, start, end in paths:
         for kind in kinds(start, end):
             table[kind].append((slack, start, end))
+    # Print the listed range first. The summary holds only each endpoint's
+    # worst path, so a kind that is missing has more slack than this.
     least = max(slack for slack, _, _ in paths)
     print(f"{len(paths)} endpoints listed, slack up to {least:+.1f} ps; a kind not listed has more slack")
     print(f"{'kind':44} {'endpoints':>9} {'failing':>8} {'worst ps':>9}  worst path")

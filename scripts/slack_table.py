@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-# Setup and hold slack of each mode and corner, from sign-off reports
-#
-# Prints, for each pair of sign-off reports (release 1.2's level and the
-# speed grade's), the worst setup and hold slack that sign-off's slack check
-# gives at every corner and mode, with the path of each, as an RST table.
-# It stops on a report whose slack items it cannot read.
+# Slack table of two sign-off reports
 
 import argparse
 import json

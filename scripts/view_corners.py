@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
 # Corner order of a partition's timing views
-#
-# The top reads each partition through one timing view a corner. A view
-# written with several corners loaded can carry the slow corner's delays in
-# its fast view, which hides hold misses at the top. This check reads the
-# SS, TT and FF views of a partition and requires every delay arc (clock to
-# output, clock tree path, combinational) to be faster at TT than at SS, and
-# faster at FF than at TT, by the mean of its table.
 
 import argparse
 import re
@@ -144,6 +137,9 @@ def judge(level, views):
     for key in sorted(keys):
         if not all(key in arcs[corner] for corner in CORNERS):
             continue
+        # Require each faster corner to be faster by the table mean. A view
+        # written with several corners loaded can carry the slow delays in its
+        # fast view, which hides hold misses at the top.
         slow, typical, fast = (arcs[corner][key] for corner in CORNERS)
         for pair, ratio in (("TT/SS", typical / slow if slow else float("inf")),
                             ("FF/TT", fast / typical if typical else float("inf"))):

@@ -1,11 +1,4 @@
 # Pins copied from a routed layout
-#
-# A level that is built again in a floorplan that is already fixed, as a
-# speed grade is, takes every signal pin of the layout in PINS_DEF: the same
-# layer, shape, place and placement status. Supply pins come from the level's
-# own power grid.
-# A pin of the layout that the netlist lacks, a port that the layout has no
-# pin for, or a shape that this script does not read stops the floorplan.
 
 proc copy_pins_from_def {path} {
   set block [ord::get_db_block]
@@ -31,6 +24,7 @@ proc copy_pins_from_def {path} {
     if {![regexp {^\s*(?:PINS \d+\s*)?-\s+(\S+)\s+\+ NET} $entry -> name]} {
       continue
     }
+    # Leave supply pins to the level's own power grid
     if {![regexp {\+ USE SIGNAL} $entry]} {
       continue
     }
