@@ -1,0 +1,242 @@
+Release notes
+=============
+
+Each release is one commit of this repository. A release is signed off when
+one ``make signoff`` from a clean clone of its code, with ``build`` linked to
+an empty folder, gives SIGNOFF PASS for every configuration and passes every
+check of the project. The run records in ``runs/`` hold each run's reports.
+
+To rebuild a release, you check out its commit in a fresh clone, link
+``build`` to an empty folder on a large disk and run ``make signoff``. The
+times below are those of each release's sign-off run on 15 cores, with the
+sign-off runs at 8 threads.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the 1 GHz speed grade beside it. It is
+commit 64ebdb4, and after commit f3d530a it changes only documents and run
+records.
+
+It is signed off. Run signoff-10, one ``make signoff SIGNOFF_RECORD=1`` on a
+clean clone of commit f3d530a with an empty build folder, gave SIGNOFF PASS
+for all nine configurations, and every check of the project passed (55 of 55
+items). Release 1.2's figures came back equal to signoff-8's and signoff-7's,
+and the grade's to signoff-8's. The two clean runs before it each failed one
+configuration, in the sign-off command's own Yosys step and nowhere else: in
+signoff-8 a stall (``cuyo_rou_eco_a1``), in signoff-9 a read that lost live
+logic (``cuyo_rou_1ghz``). Signoff-10 is the first with that step on one
+thread (``YOSYS_MAX_THREADS=1``, commit e81c697).
+
+The verdict lines of run signoff-10::
+
+   SIGNOFF PASS epoch_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS slot_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cuyo_rou: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cuyo_rou_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS cuyo_rou_a1: 31 passed; not applicable: antenna, faults, record
+   SIGNOFF PASS cuyo_rou_eco_a1: 31 passed; not applicable: antenna, faults, record
+   SIGNOFF PASS epoch_bank_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS slot_tracker_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cuyo_rou_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Each count is one lower than in run signoff-8, which ran without
+``--record``, because ``--record`` makes the record check not applicable.
+
+The speed grade beside release 1.2, per level, from run signoff-10 (power at
+TT on the testbench's workload at each configuration's clock):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - level
+     - setup at SS
+     - hold at FF
+     - SLVT share, utilization
+     - power
+   * - ``epoch_bank``
+     - +68.0 ps, grade +37.2 ps
+     - +8.1 ps, grade +12.5 ps
+     - 0% and 50.9%, grade 1.4% and 50.6%
+     - 19.93 mW, grade 22.12 mW
+   * - ``slot_tracker``
+     - +37.7 ps, grade +29.7 ps
+     - +10.4 ps, grade +8.4 ps
+     - 0% and 55.2%, grade 7.5% and 55.2%
+     - 25.45 mW, grade 27.66 mW
+   * - ``cuyo_rou`` (A1, base)
+     - +148.9 ps, grade +137.4 ps
+     - +7.2 ps, grade +9.1 ps
+     - 0%, grade 3.7%
+     - 107.45 mW, grade 118.73 mW
+   * - flat, whole block
+     - +51.2 ps, grade +59.8 ps
+     - +10.9 / +7.2 ps (func / shift), grade +12.2 / +9.1 ps
+     -
+     - leakage at SS 3.328 mW, grade 3.584 mW
+
+``runs/cuyo_rou_1ghz.png`` shows the speed grade's routed top from the same
+build as run signoff-8 (``make layout-pictures-1ghz``), with each of its 239
+SLVT cells marked in magenta. ``runs/epoch_bank_1ghz.png`` and
+``runs/slot_tracker_1ghz.png`` show the grade's routed partitions.
+
+Release 1.3 closes the following items, with the figures of run signoff-10:
+
+* The specification (``doc/interface.rst``, ``doc/plan.rst``), the review
+  table (``doc/design_review.rst``) and two Murphi models that pass.
+* RTL of every unit, frozen, and a testbench of eleven runs that passes on
+  the RTL and on every level's netlists. The mutant check catches 30 of 30
+  in the bank, 27 of 30 in the tracker and 29 of 30 at the top. The
+  survivors change nothing at the ports or registers (plan, RTL freeze).
+* Stepping A1 with its specification (interface, Error stop), the review of
+  its change request (findings A1-1 to A1-4), the reference model's stepping
+  option and a twelfth testbench run, ``error_stop``, with a directed case
+  for each term of the stop. The run passes on A1's RTL and on both A1
+  netlists. A1's mutant check catches 29 of 30 and 19 of 20, including both
+  mutants drawn in the new logic.
+* A1 in metal on both revisions, with 19 spare cells, 0 cells added,
+  removed, resized or moved, and 39 nets rerouted, exactly those whose
+  connections changed (``eco/a1/spares_base.rst``, ``eco/a1/spares_eco.rst``).
+* At every level, in the ECO, in A1 of both revisions and in the speed
+  grade, sign-off passed timing in both modes at every corner, power and
+  static IR drop on the testbench's workload, DRC and LVS of the merged GDS,
+  and the goals with the die areas. It also passed the partitions' levels,
+  the ECO's frozen clock tree, logic, ports and outline, and A1's frozen base
+  layers, clock tree, ports, pins and outline against the A0 database of its
+  revision, with its netlist proved equal to A1's RTL. The grade's ports,
+  pins, pin order and outline are frozen against release 1.2's layout of
+  each level.
+* The speed grade, which met 1.0 ns at every level at its first build (run
+  records grade-read-1 and grade-1, design review G-1 to G-5).
+* The project's own checks: flat timing over the whole hierarchy of both
+  revisions in both steppings and of the speed grade, with the grade's
+  endpoints sorted by kind, flat insertion delay, the IR split, scan shift
+  through every chain of every level, of the ECO, of both A1 netlists and of
+  the grade, the four-state reset check, the floorplan and target checks,
+  the 50% budgets of the ECO and of its A1, the equivalence proof of the ECO
+  netlist with the base netlist, and leakage at SS.
+* The hand-off views of all five tops, read back, with each SS model within
+  1.9 ps of the routed top's setup slack and each FF model within 1.5 ps of
+  its hold slack on every port group but the resets, and the views'
+  self-test.
+* The corner order of every timing view that the top or the chip reads
+  (``make check-views`` and ``check-views-1ghz``). Each view is written one
+  corner to a session, and every delay arc is faster at TT than at SS and at
+  FF than at TT (FF over TT at most 0.859, TT over SS at most 0.798).
+* Pin-order tables of both revisions and both partitions (``doc/pins``),
+  checked against the routed layouts and the LEFs, and the partition budgets
+  (``doc/budgets.rst``).
+
+CI passed on the release's code in run ci-11 (README, Building and
+testing). An earlier run, ci-10 on commit 1271019, took 373 s for 26 steps.
+
+Open in it: the open items of the README, and the one row of
+``signoff/pending``, ``eco_budgets``. That row is a tool item for the ECO
+revision and its A1, with the own checks passing at 50% (571.4 ps in
+mode ``func``). The speed grade has no pending row.
+
+The rebuild took 133 minutes for signoff-10. It builds every level, the ECO
+revision, A1 of both revisions, the speed grade and all hand-off views, signs
+off the nine configurations one whole run at a time, and ends on a table of
+every item.
+
+Release 1.2
+-----------
+
+Release 1.2 is stepping A1 of both revisions, with A0 unchanged beside it. It
+is commit 9e902c3, and after commit 5095957 it changes only documents, run
+records and the layout pictures.
+
+It is signed off. Run signoff-7, one ``make signoff`` on a clean clone of
+commit 5095957, gave SIGNOFF PASS for all six configurations, and every check
+of the project passed (0 of 37 items failed). Its verdict lines::
+
+   SIGNOFF PASS epoch_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS slot_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cuyo_rou: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cuyo_rou_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS cuyo_rou_a1: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS cuyo_rou_eco_a1: 32 passed; not applicable: antenna, faults
+
+``runs/cuyo_rou_eco.png`` shows the ECO revision. ``runs/cuyo_rou_a1.png``
+and ``runs/cuyo_rou_eco_a1.png`` show A1 of both revisions, with the 19
+spares that it uses marked and its 39 routed nets drawn (``make
+layout-pictures-a1``).
+
+CI run ci-7, on commit 5095957, passed 23 steps in 320 s.
+
+Open in it: the open items that the README listed at commit 9e902c3, and the
+one row of ``signoff/pending``, ``eco_budgets``. That row is a tool item for
+the ECO revision and its A1, with the own checks passing at 50% (571.4 ps in
+mode ``func``).
+
+The rebuild took 89 minutes for signoff-7. It builds every level, the ECO
+revision, A1 of both revisions and all hand-off views, signs off the six
+configurations one whole run at a time, and ends on a table of every item.
+
+Release 1.1
+-----------
+
+Release 1.1 is stepping A0. It is commit 7b00a4a, and after commit 90709bd
+it changes only documents, run records, the layout pictures and the
+recorded figures of ``runs/signoff.csv``, renewed from its sign-off run.
+
+It is signed off. Run signoff-6, one ``make signoff`` on a clean clone of
+commit 90709bd, gave SIGNOFF PASS for ``epoch_bank``, ``slot_tracker``,
+``cuyo_rou`` and its ECO revision, and every check of the project passed (0
+of 22 items failed). Its verdict lines::
+
+   SIGNOFF PASS epoch_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS slot_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cuyo_rou: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cuyo_rou_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Open in it: the open items that the README listed at commit 7b00a4a, and the
+one row of ``signoff/pending``, ``eco_budgets``, a tool item with the own
+check passing at 50% (571.4 ps).
+
+The rebuild took 120 minutes for signoff-6. It builds every level, the ECO
+revision and the hand-off views, and ends on a table of every item.
+
+Release 1.0
+-----------
+
+Release 1.0 is stepping A0 before the tracker's packed declaration. It is
+commit acf3d53, and after commit 9f8cc5f it changes only documents and run
+records.
+
+It is not signed off. Run signoff-3, one ``make signoff`` on a clean clone
+of commit bcf6d1e, gave these verdicts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - configuration
+     - verdict (signoff-3)
+   * - ``epoch_bank``
+     - SIGNOFF PASS, 29 passed
+   * - ``slot_tracker``
+     - SIGNOFF PASS, 29 passed
+   * - ``cuyo_rou``
+     - SIGNOFF FAIL, 29 passed, ``record`` failed
+   * - ``cuyo_rou_eco``
+     - SIGNOFF FAIL, 30 passed, ``record`` failed
+
+The ``record`` check failed because ``runs/signoff.csv`` still held the
+figures of the run before. The figures were recorded again in commit
+09bc7ec. Whole runs on the same build at commit 9f8cc5f then passed
+(signoff-4 for ``cuyo_rou``, signoff-5 for ``cuyo_rou_eco``), but neither
+was from a clean clone, so the release stays not signed off::
+
+   SIGNOFF PASS cuyo_rou: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cuyo_rou_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Open in it: the open items that the README listed at commit acf3d53, the
+``record`` check of both tops in a clean run, and the one row of
+``signoff/pending``, ``eco_budgets``, a tool item with the own check passing
+at 50% (571.4 ps).
+
+The rebuild took 131 minutes for signoff-3. It builds every level, the ECO
+revision and the hand-off views, and ends on a table of every item.
