@@ -101,3 +101,6 @@ drc-review-1,slot_tracker,drc,,,,,0,,,f3d530a
 drc-review-1,epoch_bank_1ghz,drc,,,,,0,,,f3d530a
 drc-review-1,slot_tracker_1ghz,drc,,,,,0,,,f3d530a
 ci-12,all,ci,,,,,,,,a288527
+power-read-1,epoch_bank,power,,,,,,,19069,f3d530a
+power-read-1,slot_tracker,power,,,,,,,29829,f3d530a
+power-read-1,cuyo_rou_a1,power,,,,,,,6349,f3d530a
