@@ -70,15 +70,17 @@ step signoff-slot_tracker verdict '^SIGNOFF (PASS|OPEN|PARTIAL)' \
 step signoff-epoch_bank verdict '^SIGNOFF (PASS|OPEN|PARTIAL)' \
   signoff run signoff/epoch_bank.toml --only $items --out $out/epoch_bank -j 3 &
 
-# Stepping A1 and the 1 GHz speed grade, which runs A1's RTL and testbench:
-# patched sources, locked limits, design descriptions and the testbench at
-# each configuration's clock, in two lanes. Each run takes about a minute at
-# 2 threads, so the lanes end near the top's mutant proofs. Their mutants are
-# left to make signoff.
+# Stepping A1, the 1 GHz speed grade, which runs A1's RTL and testbench, and
+# stepping B0: patched sources, locked limits, design descriptions and the
+# testbench at each configuration's clock, in three lanes. Each run takes
+# about a minute at 2 threads, so the lanes end near the top's mutant proofs.
+# Their mutants are left to make signoff.
 (
   background_lane
   step a1-src make a1-src
-  for configs in "cuyo_rou_a1 cuyo_rou_eco_a1" "epoch_bank_1ghz slot_tracker_1ghz cuyo_rou_1ghz"; do
+  step b0-src make b0-src
+  for configs in "cuyo_rou_a1 cuyo_rou_eco_a1" "epoch_bank_1ghz slot_tracker_1ghz cuyo_rou_1ghz" \
+    "epoch_bank_b0 slot_tracker_b0 cuyo_rou_b0"; do
     (
       for config in $configs; do
         step signoff-$config verdict '^SIGNOFF (PASS|OPEN|PARTIAL)' \

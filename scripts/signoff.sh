@@ -80,6 +80,16 @@ wait
 item build-cuyo_rou_1ghz "a1-src build-cuyo_rou_a1 build-epoch_bank_1ghz build-slot_tracker_1ghz" \
   $submake grade-cuyo_rou
 
+# Build stepping B0: its patched RTL, its partitions side by side, each on 6
+# threads, then its top. The bank's outline is derived again, the tracker
+# takes its pins from release 1.2's layout, and the top is rebuilt around
+# them.
+item b0-src a1-src $submake b0-src
+item build-epoch_bank_b0 b0-src $submake b0-epoch_bank &
+item build-slot_tracker_b0 "b0-src build-slot_tracker" $submake b0-slot_tracker &
+wait
+item build-cuyo_rou_b0 "build-cuyo_rou_a1 build-epoch_bank_b0 build-slot_tracker_b0" $submake b0-cuyo_rou
+
 # Run the checks that need only the builds, beside the sign-off runs
 # These take one to three threads each and yield to the sign-off runs, which
 # hold 8 threads, so the machine's 15 cores are not oversubscribed.
@@ -108,6 +118,14 @@ item build-cuyo_rou_1ghz "a1-src build-cuyo_rou_a1 build-epoch_bank_1ghz build-s
   item handoff-1ghz build-cuyo_rou_1ghz $submake handoff-1ghz
   item check-views-1ghz handoff-1ghz $submake check-views-1ghz
   item leakage "build-cuyo_rou_a1 build-cuyo_rou_1ghz" sh -c "$submake leakage-release && $submake leakage-1ghz"
+  item check-floorplan-b0 build-cuyo_rou_b0 $submake check-floorplan-b0
+  for level in epoch_bank slot_tracker cuyo_rou; do
+    item scan-${level}_b0 build-cuyo_rou_b0 $submake scan-b0-$level
+  done
+  item xcheck-b0 b0-src sh tools/xcheck.sh build/xcheck_b0 build/b0/src
+  item handoff-b0 build-cuyo_rou_b0 $submake handoff-b0
+  item check-views-b0 handoff-b0 $submake check-views-b0
+  item leakage-b0 build-cuyo_rou_b0 $submake leakage-b0
 ) &
 build_lane=$!
 
@@ -160,6 +178,17 @@ item check-targets-1ghz build-cuyo_rou_1ghz $submake check-targets-1ghz SIGNOFF_
 item check-flat-clock-1ghz build-cuyo_rou_1ghz $submake check-flat-clock-1ghz SIGNOFF_OUT="$out"
 item flat-timing-1ghz build-cuyo_rou_1ghz $submake flat-timing-1ghz SIGNOFF_OUT="$out" FLAT_PATHS=20000
 item flat-kinds-1ghz flat-timing-1ghz $submake flat-kinds-1ghz
+
+# Sign off stepping B0, one whole run at a time, the partitions first
+for level in epoch_bank_b0 slot_tracker_b0 cuyo_rou_b0; do
+  item signoff-$level build-cuyo_rou_b0 signoff run signoff/$level.toml --out "$out/$level" -j "$jobs" "${record[@]}"
+done
+
+# Run B0's own checks on sign-off's outputs, as the grade's
+item check-targets-b0 build-cuyo_rou_b0 $submake check-targets-b0 SIGNOFF_OUT="$out"
+item check-flat-clock-b0 build-cuyo_rou_b0 $submake check-flat-clock-b0 SIGNOFF_OUT="$out"
+item flat-timing-b0 build-cuyo_rou_b0 $submake flat-timing-b0 SIGNOFF_OUT="$out" FLAT_PATHS=20000
+item flat-kinds-b0 flat-timing-b0 $submake flat-kinds-b0
 wait
 
 # Print the table
