@@ -1044,3 +1044,157 @@ the top's 0.611% becomes about 0.68% against its 0.8%, and the partitions'
 0.158% and 0.213% about 0.18% and 0.24% against 1.2% (estimates). There is
 no power limit; the grade reports power at TT on the workload and leakage at
 SS beside release 1.2's.
+
+Stepping B0
+-----------
+
+Stepping B0 adds clock gates to the register groups that load rarely, so
+that every level draws at most 90% of release 1.2's power at TT on the
+workload, with A1's function, the same clock and the same ports (Cuyo-ROU
+stepping B0: register clock gating). Its RTL is A1's with the patch
+``b0/rtl.patch``, applied to a copy of A1's patched sources in
+``build/b0/src``, and its testbench is A1's with ``b0/tb.patch``, which only
+adds runs. Its builds are in ``build/b0``, its settings over each level's own
+in ``flow/stepping_b0``, and it keeps the 875 MHz constraints of release 1.2.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Outside the register files nearly all power is clocking (run record
+power-read-1, on the outputs of run signoff-10). A flop draws about 1.21 fJ
+on its clock pin in every cycle, whether or not it changes, and the groups
+below change in well under 1% of cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - mW at TT, workload, release 1.2
+     - bank
+     - tracker
+     - top's own cells
+   * - register files, with 1.2 mW each
+     - 12.70
+     - 18.56
+     - 0
+   * - flops
+     - 4.39
+     - 4.28
+     - 1.22
+   * - clock tree
+     - 1.93
+     - 1.84
+     - 0.64
+   * - other logic
+     - 0.92
+     - 0.77
+     - 0.41
+   * - total
+     - 19.93
+     - 25.45
+     - 2.26
+
+Gated groups
+~~~~~~~~~~~~
+
+An ICG presents about 2.2 fF on its clock pin against 0.47 fF for a flop,
+so a gate pays for itself only on a group of more than about five flops
+that is idle most of the time. The two groups below hold 3,584 of a bank's
+flops and 3,584 of the tracker's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 38
+
+   * - level
+     - group
+     - gates
+     - enable
+   * - ``epoch_bank``
+     - payload of one waiter entry (index, ticket and slot, 28 flops)
+     - 128
+     - ``target & ~entry_valid``, both from registers
+   * - ``slot_tracker``
+     - four slots (free, held, joined and four quad bits each, 28 flops);
+       two gates share the enable of their eight-slot group
+     - 128
+     - registered reset copy, the group's join, retire and wakes, a pending
+       release request in the group, and the group's place among the next
+       free slots, registered a cycle ahead
+
+Each gate is a ``rou_clock_gate`` with ``scan_en`` on its test enable and
+the four-drive ICG (``DRIVE`` = 4), which holds the clock-pin slew of 28
+flops near 30 ps, well inside sign-off's 60 ps, so the tree needs no buffer
+behind a gate. The payload's hold multiplexers go away with the gate. The
+tracker keeps its next-state logic, because its enable is wider than the
+events of a single slot.
+
+The top's own registers (about 1,080 flops, 2.26 mW) are not gated. Gating
+its queue entries and counters would save about 0.7 mW (run record
+power-read-1), and the top meets its goal from the partitions alone, so the
+top's RTL stays A1's.
+
+Enables and their timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate's enable is the OR of every condition under which a flop of its group
+can change, reset included. A gate's clock arrives about 40 ps before its
+flops' clock, and an enable needs about 55 to 70 ps of setup at SS against
+17 to 29 ps at a D pin, so an enable has about 65 ps less than the data path
+that it replaces. Every enable therefore comes from registers or predecoded
+lines.
+
+- The waiter payload is written in every cycle into the free entry that the
+  insert pointer names. Only ``entry_valid`` waits for the late insert
+  decision, which runs through the same-cycle broadcast compare, so the
+  enable never sees that decision.
+- In the tracker, ``free`` is set by reset and by a retire, and ``held`` is
+  cleared by reset. The reset term is a copy of ``rst_n`` registered inside
+  the tracker, which keeps every gate open through reset and for one edge
+  after it, and stays off the reset port's paths. The reset lasts at least
+  16 cycles (Cuyo-ROU interface, Resets).
+- The join, the retire and the wakes are decoded by group from the
+  predecoded lines that already feed the slot decoders, so they come from
+  registers through two gates.
+- The push and release picks are one-hot over 512 slots and are made in the
+  cycle that they act, on the tracker's tightest paths, so neither can reach
+  an enable. A group is opened while it holds a release request
+  (``held & ~|quads``, from registers), which covers every release pick. The
+  push pick takes the lowest free slot. After it has taken one, the lowest
+  free slot lies in the first or the second group with a free slot, or in
+  the group of the slot that a retire frees at the same edge. These groups
+  are found from the free bitmap and registered, so the next cycle's enable
+  is a register output. The count of free groups below each group runs in
+  eight runs of eight groups to keep it small.
+
+Sign-off times a clock-gating check at each gate, at SS in ``func``, and
+hold at FF in both modes. In ``shift`` every gate is open through its test
+enable.
+
+Clock tree, scan and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gates become internal nodes of each partition's tree, which the tree
+builder balances through them, and the gates are placed by timing-driven
+placement next to their flops. The scan chains keep their ports and their
+count, and every gated flop stays on a chain.
+
+Gating removes the bank's 3,537 payload multiplexers, which takes the bank
+from 50.9% to about 45% in release 1.2's outline, below the floorplan
+check. The bank's outline is therefore derived again at 50% from B0's
+synthesis, with the same aspect ratio and the pin groups on the same edges in
+the same order, never padded. The tracker gains the gates, the group decode
+and the free-group count, about 2.5% of its synthesized area, and stays
+within the check in release 1.2's outline, so it keeps its outline and pins.
+The top's L is rebuilt around the four smaller banks by its own floorplan,
+with the same channels and the pin groups on the same edges. Each level's
+``[frozen]`` table keeps the port list and the order of the pins along each
+edge of release 1.2, and the tracker's also its pins and outline.
+
+Targets
+~~~~~~~
+
+Power at TT on the workload is at most 17.94 mW in a bank, 22.90 mW in the
+tracker and 96.70 mW at the top, each 90% of release 1.2's, and is locked as
+a goal. Every other target stands as at release 1.2, the locked die areas as
+upper bounds.

@@ -399,6 +399,9 @@ REVISIONS = {
     "1ghz": ("the 1 GHz speed grade: the base revision with stepping A1's function, built again for "
              "a 1.0 ns core clock in the same outline and with the same pins, on the grade's own "
              "partitions"),
+    "b0": ("stepping B0: the base revision with stepping A1's function and register clock gating in "
+           "the partitions, at 875 MHz, with the banks' outlines derived again and the L rebuilt "
+           "around them, and the same port list and pin order"),
 }
 
 
