@@ -103,3 +103,10 @@ $(addprefix scan-b0-,$(B0_LEVELS)): scan-b0-%:
 # by the rule of mk/grade.mk
 leakage_netlist_b0 = build/b0/$(1)/results/6_final.v
 leakage_views_b0 = build/b0/epoch_bank/results/epoch_bank_SS.lib build/b0/slot_tracker/results/slot_tracker_SS.lib
+
+# Setup slack at the gates' enables of a B0 partition at one stage, at SS in
+# func, as b0-gating-slot_tracker GATING_STAGE=3_place
+GATING_STAGE ?= 3_place
+.PHONY: b0-gating-epoch_bank b0-gating-slot_tracker
+b0-gating-epoch_bank b0-gating-slot_tracker: b0-gating-%:
+	+$(B0_LEVEL_MAKE) LEVEL=$* gating GATING_STAGE=$(GATING_STAGE)

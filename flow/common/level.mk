@@ -163,6 +163,12 @@ check: $(PLACE_DB)
 report: $(PLACE_DB)
 	$(RUN_PNR) $(FLOW_DIR)/common/report.tcl 2>&1 | tee $(LOG_DIR)/3_report.log
 
+# Setup slack at the clock gates' enables of stepping B0, at one stage
+GATING_STAGE ?= 3_place
+.PHONY: gating
+gating: $(RESULTS_DIR)/$(GATING_STAGE).odb
+	GATING_STAGE=$(GATING_STAGE) $(RUN_PNR) $(FLOW_DIR)/stepping_b0/gating.tcl 2>&1 | tee $(LOG_DIR)/$(GATING_STAGE)_gating.log
+
 # Picture of the partition, routed by default
 # IMAGE_STAGE=3_place draws the placed one. At 0.3 um a pixel the routed
 # picture stays small enough to keep with the documents.
