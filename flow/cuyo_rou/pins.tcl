@@ -105,11 +105,42 @@ set_io_pin_constraint -region left:$arm_foot-[expr {$arm_foot + 8.0}] -group -or
   release_valid [bus release_slot 9] retire_credit retire_valid [bus retire_slot 9]]
 
 # South edge: register bus and scan, across the centre channel
-set_io_pin_constraint -region bottom:$centre_west-$centre_east -pin_names [concat \
+set south_pins [concat \
   s_axi_aclk s_axi_aresetn \
   s_axi_awvalid s_axi_awready [bus s_axi_awaddr 12] s_axi_wvalid s_axi_wready [bus s_axi_wdata 32] \
   [bus s_axi_wstrb 4] s_axi_bvalid s_axi_bready [bus s_axi_bresp 2] s_axi_arvalid s_axi_arready \
   [bus s_axi_araddr 12] s_axi_rvalid s_axi_rready [bus s_axi_rdata 32] [bus s_axi_rresp 2] \
   scan_en test_mode [bus scan_in 16] [bus scan_out 16]]
+
+# Keep the order of an earlier layout along the edge, where one is named
+# The placer orders a group without -order by wire length, which moves with
+# the floorplan, so a rebuilt L would change the chip's pin order.
+if {[info exists ::env(PIN_ORDER_DEF)] && $::env(PIN_ORDER_DEF) ne ""} {
+  set file [open $::env(PIN_ORDER_DEF)]
+  set text [read $file]
+  close $file
+  set places {}
+  foreach entry [split [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]] ";"] {
+    if {[regexp {^\s*(?:PINS \d+\s*)?-\s+(\S+)\s+\+ NET} $entry -> name] &&
+        [regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $entry -> x y]} {
+      dict set places [string map {\\ ""} $name] $x
+    }
+  }
+  set ordered {}
+  foreach name $south_pins {
+    if {![dict exists $places $name]} {
+      error "pins: $::env(PIN_ORDER_DEF) has no pin $name"
+    }
+    lappend ordered [list $name [dict get $places $name]]
+  }
+  set south_pins {}
+  foreach pair [lsort -integer -index 1 $ordered] {
+    lappend south_pins [lindex $pair 0]
+  }
+  set_io_pin_constraint -region bottom:$centre_west-$centre_east -group -order -pin_names $south_pins
+  puts "pins: south edge in the order of $::env(PIN_ORDER_DEF)"
+} else {
+  set_io_pin_constraint -region bottom:$centre_west-$centre_east -pin_names $south_pins
+}
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks

@@ -51,6 +51,7 @@ $(WORK_DIR)/2_floorplan.key: $(SYNTH_NETLIST) $(PARTITION_LEFS) FORCE
 	  $(FLOW_DIR)/common/scan_swap.tcl $(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/partitions.tcl \
 	  $(LEVEL_DIR)/spares.tcl $(LEVEL_DIR)/pdn.tcl $(LEVEL_DIR)/pins.tcl $(PNR_TOOL_FILES) \
 	  $(if $(PINS_DEF),$(FLOW_DIR)/common/pins_from_def.tcl $(PINS_DEF) PINS_DEF=$(PINS_DEF)) \
+	  $(if $(PIN_ORDER_DEF),$(PIN_ORDER_DEF) PIN_ORDER_DEF=$(PIN_ORDER_DEF)) \
 	  LIBS="$(SLOW_LIB_FILES)" LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" COMMAND="$(RUN_PNR)" \
 	  DONT_USE="$(LAYOUT_DONT_USE_CELLS)" TAP="$(TAP_CELL_NAME)" TAP_DISTANCE=$(TAP_DISTANCE) \
 	  MARGIN=$(DIE_MARGIN) CENTRE=$(CENTRE_CHANNEL) HORIZONTAL=$(HORIZONTAL_CHANNEL) \
