@@ -166,7 +166,10 @@ report: $(PLACE_DB)
 # Setup slack at the clock gates' enables of stepping B0, at one stage
 GATING_STAGE ?= 3_place
 .PHONY: gating
-gating: $(RESULTS_DIR)/$(GATING_STAGE).odb
+# It reads the stage's database as it stands and never builds one, since a
+# different thread count would change the stage's key.
+gating:
+	@test -f $(RESULTS_DIR)/$(GATING_STAGE).odb || { echo "gating: no $(RESULTS_DIR)/$(GATING_STAGE).odb"; exit 1; }
 	GATING_STAGE=$(GATING_STAGE) $(RUN_PNR) $(FLOW_DIR)/stepping_b0/gating.tcl 2>&1 | tee $(LOG_DIR)/$(GATING_STAGE)_gating.log
 
 # Picture of the partition, routed by default

@@ -112,35 +112,56 @@ set south_pins [concat \
   [bus s_axi_araddr 12] s_axi_rvalid s_axi_rready [bus s_axi_rdata 32] [bus s_axi_rresp 2] \
   scan_en test_mode [bus scan_in 16] [bus scan_out 16]]
 
-# Keep the order of an earlier layout along the edge, where one is named
+set_io_pin_constraint -region bottom:$centre_west-$centre_east -pin_names $south_pins
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+# Keep the order of an earlier layout along the south edge, where one is named
 # The placer orders a group without -order by wire length, which moves with
-# the floorplan, so a rebuilt L would change the chip's pin order.
+# the floorplan, and the group does not fit on one layer as -order would need.
+# So the places that it chose are dealt out again in the earlier order.
 if {[info exists ::env(PIN_ORDER_DEF)] && $::env(PIN_ORDER_DEF) ne ""} {
   set file [open $::env(PIN_ORDER_DEF)]
   set text [read $file]
   close $file
-  set places {}
+  set earlier {}
   foreach entry [split [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]] ";"] {
     if {[regexp {^\s*(?:PINS \d+\s*)?-\s+(\S+)\s+\+ NET} $entry -> name] &&
         [regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $entry -> x y]} {
-      dict set places [string map {\\ ""} $name] $x
+      dict set earlier [string map {\\ ""} $name] $x
     }
   }
-  set ordered {}
+
+  # Collect the pins in the earlier order and the places in order along x
+  set names {}
+  set places {}
   foreach name $south_pins {
-    if {![dict exists $places $name]} {
+    if {![dict exists $earlier $name]} {
       error "pins: $::env(PIN_ORDER_DEF) has no pin $name"
     }
-    lappend ordered [list $name [dict get $places $name]]
+    lappend names [list $name [dict get $earlier $name]]
+    set bpins [[$block findBTerm $name] getBPins]
+    if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
+      error "pins: the pin $name is not one shape"
+    }
+    set bpin [lindex $bpins 0]
+    set box [lindex [$bpin getBoxes] 0]
+    lappend places [list [expr {[$box xMin] + [$box xMax]}] [$box getTechLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bpin getPlacementStatus]]
   }
-  set south_pins {}
-  foreach pair [lsort -integer -index 1 $ordered] {
-    lappend south_pins [lindex $pair 0]
-  }
-  set_io_pin_constraint -region bottom:$centre_west-$centre_east -group -order -pin_names $south_pins
-  puts "pins: south edge in the order of $::env(PIN_ORDER_DEF)"
-} else {
-  set_io_pin_constraint -region bottom:$centre_west-$centre_east -pin_names $south_pins
-}
+  set names [lsort -integer -index 1 $names]
+  set places [lsort -integer -index 0 $places]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+  # Deal the places out again
+  foreach pair $names place $places {
+    set bterm [$block findBTerm [lindex $pair 0]]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    lassign $place centre layer x1 y1 x2 y2 status
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus $status
+  }
+  puts "pins: [llength $names] south edge pins dealt out in the order of $::env(PIN_ORDER_DEF)"
+}
