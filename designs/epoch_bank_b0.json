@@ -63,7 +63,7 @@
       "+test=bus_reset",
       "+test=random_start",
       "+test=slots",
-      "+test=free_pick",
+      "+test=free_pick +gating",
       "+test=waiters",
       "+test=error_stop"
     ]
