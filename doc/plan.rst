@@ -1180,7 +1180,7 @@ placement next to their flops. The scan chains keep their ports and their
 count, and every gated flop stays on a chain.
 
 Gating removes the bank's 3,537 payload multiplexers, which takes the bank
-from 50.9% to about 45% in release 1.2's outline, below the floorplan
+from 50.9% to about 46% in release 1.2's outline, below the floorplan
 check. The bank's outline is therefore derived again at 50% from B0's
 synthesis, with the same aspect ratio and the pin groups on the same edges in
 the same order, never padded. The tracker gains the gates, the group decode
