@@ -321,3 +321,93 @@ in the whole sign-off run signoff-8 and its own checks.
        reads it, so the layout mode and ``func`` both get 1.0 ns.
      - the router's timing at each stage of the grade against sign-off's at
        the end (run record grade-1)
+
+Stepping B0
+-----------
+
+Stepping B0 adds register clock gating to the partitions for power, with A1's
+function, clock and ports (Cuyo-ROU stepping B0: register clock gating; plan,
+Stepping B0). Its plan was read against the requirements, the released design
+of release 1.3 and its sign-off outputs, for ordinary operation, for reset,
+limits and mode changes, and for budgets together. Findings B0-1 to B0-5 come
+from that reading, and the plan carries each fix. The covering runs are B0's
+configurations in the whole sign-off run signoff-11 and the run records
+power-read-1 and b0-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - B0-1
+     - A first draft enabled each tracker slot group only on its slot
+       events. ``free`` is set by reset and by a retire, and ``held`` is
+       cleared by reset. Sign-off runs every bench run on the netlists from
+       random start states, and the workload never uses slots 256 to 511,
+       so their gates would never open and a slot could start with ``held``
+       set and no quads, and release a stamp that was never ticketed.
+       Without retire in the enable, ``free`` never returns. The reset port
+       itself in the enable would cost about 65 ps on paths with 37 to 41
+       ps of slack.
+     - serious
+     - Each enable is the OR of every condition under which a flop of its
+       group can change, retire included. The reset term is a copy of
+       ``rst_n`` registered inside the tracker, which keeps the gates open
+       through reset and for one edge after it.
+     - the bench on B0's netlists from three random starts and from all
+       ones (gatesim), the four-state reset check (``xcheck-b0``), and the
+       run ``all_slots_after_reset``, which resets with every slot live and
+       every waiter in use and then uses all 512 slots; run signoff-11
+   * - B0-2
+     - The tracker's push and release are one-hot picks over 512 slots,
+       made in the cycle that they act, on its tightest paths. An enable has
+       about 65 ps less than a D pin, so an exact enable fails, and
+       registering the pick lets the next pick take the same slot.
+     - serious
+     - A group is opened while it holds a release request, and for the
+       first two groups with a free slot and the group of a retiring slot,
+       found from the free bitmap and registered a cycle ahead. The enables
+       were timed at placement before the groups were fixed.
+     - the gating checks in the tracker's sign-off and in B0's flat timing
+       at SS in ``func``, and the enable slack at placement, after the tree
+       and routed (``make b0-gating-slot_tracker``, run record b0-1); run
+       signoff-11
+   * - B0-3
+     - With 128 waiters the array holds 3,712 flops, of which 3,584 are
+       payload, and 3,537 AO32x1 cells drive payload D pins. Gating takes
+       the bank from 50.9% to about 46% in release 1.2's outline, below the
+       floorplan check, so the outline can't stand.
+     - serious
+     - The bank's outline is derived again at 50% from B0's synthesis,
+       with its pin groups on the same edges in the same order, and the top's
+       L is rebuilt around it. The tracker keeps its outline and pins.
+       ``[frozen]`` keeps the ports and the pin order of every level, and the
+       tracker's pins and outline. Never padded.
+     - the floorplan check of each B0 level (``make check-floorplan-b0``),
+       ``frozen`` in each B0 configuration, and the channel check of B0's
+       top (``make check-targets-b0``); run signoff-11
+   * - B0-4
+     - ICGx1 reaches sign-off's 60 ps clock-pin slew at about 6.5 fF, 10
+       to 13 flops, while a group of 28 flops presents about 13 fF. The
+       clocks check would fail, or the tree builder would buffer behind each
+       gate and move the gate's clock earlier still.
+     - serious
+     - Each gate drives 28 flops (one waiter entry, or four tracker slots)
+       through the four-drive ICG, chosen in the wrapper (``DRIVE`` = 4).
+     - sign-off's clocks check at each B0 level, with the clock-pin slew in
+       the run record b0-1; run signoff-11
+   * - B0-5
+     - The plan said that a waiter entry loads only when a quad has to
+       wait, but the RTL writes the free entry that the insert pointer names
+       in every cycle, and only ``entry_valid`` waits for the late insert
+       decision. Gating on that decision would put 128 enables on the late
+       path for no saving.
+     - minor
+     - The waiter payload's enable is ``target & ~entry_valid``.
+     - the gating checks in the bank's sign-off, and the run
+       ``same_cycle_wake`` (chained behind ``free_pick`` with ``+gating``)
+       on B0's RTL and netlists; run signoff-11
