@@ -38,3 +38,14 @@ layout-pictures-1ghz:
 	for level in epoch_bank slot_tracker; do \
 	  $(MAKE) --no-print-directory grade-image-$$level && cp build/1ghz/$$level/reports/6_final.png runs/$${level}_1ghz.png || exit 1; \
 	done
+
+# Draw stepping B0: its top and the routed pictures of its partitions
+PICTURE_LEFS_B0 := $(filter-out build/%,$(PICTURE_LEFS)) \
+  build/b0/epoch_bank/results/epoch_bank.lef build/b0/slot_tracker/results/slot_tracker.lef
+.PHONY: layout-pictures-b0
+layout-pictures-b0:
+	$(PICTURE_PYTHON) scripts/layout_picture.py --def build/b0/cuyo_rou/results/6_final.def --lef $(PICTURE_LEFS_B0) \
+	  --out runs/cuyo_rou_b0.png
+	for level in epoch_bank slot_tracker; do \
+	  $(MAKE) --no-print-directory b0-image-$$level && cp build/b0/$$level/reports/6_final.png runs/$${level}_b0.png || exit 1; \
+	done
