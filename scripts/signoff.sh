@@ -126,6 +126,7 @@ item build-cuyo_rou_b0 "build-cuyo_rou_a1 build-epoch_bank_b0 build-slot_tracker
   item handoff-b0 build-cuyo_rou_b0 $submake handoff-b0
   item check-views-b0 handoff-b0 $submake check-views-b0
   item leakage-b0 build-cuyo_rou_b0 $submake leakage-b0
+  item check-pin-orders "handoff handoff-b0" $submake check-pin-orders
 ) &
 build_lane=$!
 
