@@ -451,3 +451,46 @@ changes the clock, the views and the power, and nothing at the block's edge.
 In run signoff-8 the grade's SS model agrees with its routed top within 1.2
 ps of setup slack and its FF model within 0.8 ps of hold slack, on every
 port group but the resets (``model_check.txt``).
+
+Stepping B0
+-----------
+
+Stepping B0 (release 1.4) is the base revision with A1's function and
+register clock gating in both partitions, at 875 MHz. For chip integration it
+changes the outlines of the banks and of the top, the pin places, the power
+and the views, and keeps the port list, the pin edges and the pin order.
+The figures are those of run signoff-11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - B0 against A1 of the base revision
+   * - outline
+     - ``epoch_bank`` 66.744 by 112.320 um (70.848 by 119.340 um), derived
+       again at 50% utilization; ``slot_tracker`` unchanged; the top's L in
+       a box of 281.664 by 237.600 um (297.648 by 244.080 um), rebuilt
+       around the smaller banks with the same channels and notch
+   * - pins
+     - the same ports on the same edges in the same order, which sign-off's
+       frozen check holds against release 1.2's layouts (``ports``,
+       ``pin_order``). Their places move with the new edges: take them from
+       ``doc/pins/cuyo_rou_b0.rst`` and ``doc/pins/epoch_bank_b0.rst``, or
+       from the LEF
+   * - clock, budgets, registers and function
+     - as A1: ``clk`` at 875 MHz, the same port budgets, ``ID`` 0x524F5502,
+       the same latency in cycles and throughput. The tree adds up to 329.2
+       ps from ``clk`` to the registers at SS (595 ps allowed)
+   * - scan
+     - 16 chains at the top, as in A1. Every clock gate opens while
+       ``scan_en`` is high, so shift clocks every flop
+   * - views to take
+     - ``make handoff-b0`` writes them to ``build/handoff/b0``, with the same
+       files as the other revisions'. Release 1.2's views do not fit B0's
+       outlines
+   * - power
+     - 84.16 mW at TT on the testbench's workload (107.45 mW for A1), about
+       120 mA at 0.7 V
+   * - static drop from the M7 pins
+     - VDD 0.505% and VSS 0.300% at the top (0.611% and 0.416%)
