@@ -339,6 +339,18 @@ delay (line 109) by choice. Its 35 SLVT cells would also go if ``scan_en``
 were bounded at the shift clock there, leaving about 2.1%. That change is
 not proposed here.
 
+Decision
+--------
+
+The fix is not applied in release 1.4. ``constraints/cuyo_rou.sdc`` is read
+by every 875 MHz top as well (A0 and A1 of both revisions, and B0), and by
+the grade's through ``constraints/cuyo_rou_1ghz.sdc``, so the change would
+rebuild every released top, and release 1.3's signed-off figures would no
+longer come back equal to run signoff-10's. The grade passes sign-off as it
+stands, and the cost is the 101 layout-only SLVT cells (1.5 points of its
+3.7% share, against a limit of 32%). The fix is listed as an open item for
+the next rebuild of the tops.
+
 Not checked
 -----------
 
