@@ -704,8 +704,8 @@ figure is an estimate on signoff-10's workload activity at TT.
 The top meets its target on the partitions' gates alone, with 4 x 16.215 +
 22.667 + 2.261 = 89.79 mW at the flops alone.
 
-Decisions
----------
+Recommendations
+---------------
 
 * The bank gets one gate per waiter entry (128 gates) on the 28 payload flops,
   behind the clock-gate wrapper and enabled by ``target & ~entry_valid``. The
@@ -723,6 +723,24 @@ Decisions
 * Each gate's SE pin takes ``scan_en``, as in the register files' wrapper, so
   scan shift clocks every flop. B0 rebuilds the clock tree with the gates,
   since the rule that freezes the tree holds only for an ECO.
+
+What was built
+--------------
+
+B0 took this read's groups for the bank and the tracker, with three
+differences (run record b0-1, plan, Stepping B0):
+
+* The bank's payload loses its hold multiplexers, as the stepping requires,
+  and the bank's outline is derived again from the smaller area. The D pins'
+  extra switching that this read estimates (0.273 mW against 0.153 mW) is
+  inside the measured 15.21 mW.
+* The tracker's first draft with a gate and an enable for every four slots
+  grew its synthesized area by 4.9%, over its floorplan check. The build has
+  two four-slot gates on one eight-slot enable, and its push term opens only
+  the first two groups with a free slot and a retiring slot's group, not
+  each 32-slot block's lowest free slot. It drew 21.03 mW.
+* The top's own registers stay ungated, so the top's RTL stays A1's; the top
+  drew 84.16 mW against its 96.70 mW goal on the partitions' gates alone.
 
 Read and not read
 -----------------
