@@ -9,7 +9,7 @@ from pathlib import Path
 
 POWER = [
     ("power, total (mW)", "power_mw"),
-    ("register files (mW)", "macro_power_mw"),
+    ("macros: register files, or at a top its partitions (mW)", "macro_power_mw"),
     ("registers (mW)", "sequential_power_mw"),
     ("clock network (mW)", "clock_power_mw"),
     ("combinational (mW)", "combinational_power_mw"),
