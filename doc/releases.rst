@@ -11,6 +11,351 @@ To rebuild a release, you check out its commit in a fresh clone, link
 times below are those of each release's sign-off run on 15 cores, with the
 sign-off runs at 8 threads.
 
+Release 1.4
+-----------
+
+Release 1.4 adds stepping B0 to release 1.3: the base revision with A1's
+function and register clock gating in both partitions, at 875 MHz (plan,
+Stepping B0). Each bank's 128 waiter entries have a clock gate on their 28
+payload flops, and the tracker's 512 slots have 128 gates of four slots
+each under 64 eight-slot enables. The bank's outline is derived again at
+50% and the top's L is rebuilt around the four smaller banks, with the port
+list, the pin edges and the pin order of release 1.2. Its code is commit
+015e30b; the commits after it change only documents, run records and the
+table script ``scripts/compare_levels.py``.
+
+It is signed off. Run signoff-11, one ``make signoff SIGNOFF_RECORD=1`` on a
+clean clone of commit 015e30b with an empty build folder, gave SIGNOFF PASS
+for all twelve configurations, and every check of the project passed (75 of 75
+items, 177 minutes; run record signoff-11). Release 1.2's and release 1.3's figures came back equal to
+signoff-10's (``runs/signoff.csv``).
+
+The verdict lines of run signoff-11::
+
+   SIGNOFF PASS epoch_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS slot_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cuyo_rou: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cuyo_rou_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS cuyo_rou_a1: 31 passed; not applicable: antenna, faults, record
+   SIGNOFF PASS cuyo_rou_eco_a1: 31 passed; not applicable: antenna, faults, record
+   SIGNOFF PASS epoch_bank_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS slot_tracker_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cuyo_rou_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS epoch_bank_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS slot_tracker_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cuyo_rou_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+What stays open is listed in the README: the ``eco_budgets`` row of
+``signoff/pending``, whose 45% overlay of the ECO revision still passes
+``sdc`` (tried again on the layouts of signoff-10 before this run; ``make
+check-eco-budgets`` and ``check-eco-budgets-a1`` stand in and passed), the
+tracker's enable mutant that survives (run record b0-1), B0's RTL not being
+proven equal to A1's, the top's hold of +6.4 ps in shift, the grade top's
+layout-mode constraints (run record grade-top-read-1), and the items carried
+from release 1.3.
+
+To rebuild it, check out commit 015e30b or later in a fresh clone, link
+``build`` to an empty folder with about 40 GB free and run ``make
+signoff``; it took 177 minutes on 15 cores.
+
+Stepping B0 beside release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power is at TT on the testbench's workload, slack in ps from sign-off's
+timing with extracted parasitics, per level from run signoff-10 (release
+1.2; the top is A1 of the base revision) and run signoff-11 (B0). The tables
+are written by ``python3 scripts/compare_levels.py --before SIGNOFF10
+--after SIGNOFF11 epoch_bank:epoch_bank_b0 slot_tracker:slot_tracker_b0
+cuyo_rou_a1:cuyo_rou_b0`` on the two runs' output folders. A gate counts
+when it is not one of the register files' own ICGx1 gates.
+
+``epoch_bank_b0`` against ``epoch_bank``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - release 1.2
+     - B0
+   * - power, total (mW)
+     - 19.93
+     - 15.21
+   * - macros: register files, or at a top its partitions (mW)
+     - 12.70
+     - 12.70
+   * - registers (mW)
+     - 4.39
+     - 0.95
+   * - clock network (mW)
+     - 1.93
+     - 0.66
+   * - combinational (mW)
+     - 0.92
+     - 0.90
+   * - leakage (mW)
+     - 0.52
+     - 0.52
+   * - cell area (um2)
+     - 2,927.5
+     - 2,501.1
+   * - utilization (%)
+     - 50.756
+     - 51.396
+   * - die area (um2)
+     - 8,455.0
+     - 7,496.7
+   * - static drop, worst rail (%)
+     - 0.158
+     - 0.158
+   * - clock-pin slew at TT (ps)
+     - 23.4
+     - 25.1
+   * - setup slack, func at SS (ps)
+     - +68.0
+     - +63.9
+   * - hold slack, func at SS (ps)
+     - +35.6
+     - +39.1
+   * - setup slack, func at TT (ps)
+     - +145.5
+     - +140.0
+   * - hold slack, func at TT (ps)
+     - +16.9
+     - +22.2
+   * - setup slack, func at FF (ps)
+     - +184.0
+     - +177.5
+   * - hold slack, func at FF (ps)
+     - +8.1
+     - +10.3
+   * - setup slack, shift at SS (ps)
+     - +2725.1
+     - +2721.0
+   * - hold slack, shift at SS (ps)
+     - +35.6
+     - +39.1
+   * - setup slack, shift at TT (ps)
+     - +2802.7
+     - +2797.1
+   * - hold slack, shift at TT (ps)
+     - +16.9
+     - +22.2
+   * - setup slack, shift at FF (ps)
+     - +2841.2
+     - +2834.6
+   * - hold slack, shift at FF (ps)
+     - +8.1
+     - +10.3
+   * - clock gates beside the register files
+     - 0
+     - 128
+   * - flops behind them
+     - 0
+     - 3,584
+
+``slot_tracker_b0`` against ``slot_tracker``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - release 1.2
+     - B0
+   * - power, total (mW)
+     - 25.45
+     - 21.03
+   * - macros: register files, or at a top its partitions (mW)
+     - 18.56
+     - 18.56
+   * - registers (mW)
+     - 4.28
+     - 0.85
+   * - clock network (mW)
+     - 1.84
+     - 0.83
+   * - combinational (mW)
+     - 0.77
+     - 0.79
+   * - leakage (mW)
+     - 1.04
+     - 1.04
+   * - cell area (um2)
+     - 3,954.8
+     - 4,157.9
+   * - utilization (%)
+     - 54.952
+     - 56.736
+   * - die area (um2)
+     - 11,851.7
+     - 11,851.7
+   * - static drop, worst rail (%)
+     - 0.213
+     - 0.221
+   * - clock-pin slew at TT (ps)
+     - 29.9
+     - 27.1
+   * - setup slack, func at SS (ps)
+     - +37.7
+     - +27.1
+   * - hold slack, func at SS (ps)
+     - +31.5
+     - +34.4
+   * - setup slack, func at TT (ps)
+     - +116.3
+     - +106.8
+   * - hold slack, func at TT (ps)
+     - +20.0
+     - +20.1
+   * - setup slack, func at FF (ps)
+     - +155.5
+     - +146.1
+   * - hold slack, func at FF (ps)
+     - +10.4
+     - +10.3
+   * - setup slack, shift at SS (ps)
+     - +2694.8
+     - +2684.3
+   * - hold slack, shift at SS (ps)
+     - +31.5
+     - +34.4
+   * - setup slack, shift at TT (ps)
+     - +2773.4
+     - +2763.9
+   * - hold slack, shift at TT (ps)
+     - +20.0
+     - +20.1
+   * - setup slack, shift at FF (ps)
+     - +2812.7
+     - +2803.3
+   * - hold slack, shift at FF (ps)
+     - +10.4
+     - +10.3
+   * - clock gates beside the register files
+     - 0
+     - 128
+   * - flops behind them
+     - 0
+     - 3,584
+
+``cuyo_rou_b0`` against ``cuyo_rou_a1``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - release 1.2
+     - B0
+   * - power, total (mW)
+     - 107.45
+     - 84.16
+   * - macros: register files, or at a top its partitions (mW)
+     - 105.19
+     - 81.86
+   * - registers (mW)
+     - 1.22
+     - 1.21
+   * - clock network (mW)
+     - 0.64
+     - 0.61
+   * - combinational (mW)
+     - 0.41
+     - 0.48
+   * - leakage (mW)
+     - 0.00
+     - 0.00
+   * - cell area (um2)
+     - 877.8
+     - 893.3
+   * - utilization (%)
+     - 65.234
+     - 65.060
+   * - die area (um2)
+     - 72,649.9
+     - 66,923.4
+   * - static drop, worst rail (%)
+     - 0.611
+     - 0.505
+   * - clock-pin slew at TT (ps)
+     - 25.5
+     - 25.4
+   * - setup slack, func at SS (ps)
+     - +148.9
+     - +94.5
+   * - hold slack, func at SS (ps)
+     - +44.1
+     - +40.4
+   * - setup slack, func at TT (ps)
+     - +313.4
+     - +286.5
+   * - hold slack, func at TT (ps)
+     - +26.4
+     - +19.8
+   * - setup slack, func at FF (ps)
+     - +393.8
+     - +383.9
+   * - hold slack, func at FF (ps)
+     - +13.5
+     - +8.6
+   * - setup slack, shift at SS (ps)
+     - +5113.8
+     - +5115.0
+   * - hold slack, shift at SS (ps)
+     - +31.8
+     - +28.5
+   * - setup slack, shift at TT (ps)
+     - +5224.5
+     - +5218.3
+   * - hold slack, shift at TT (ps)
+     - +15.5
+     - +13.0
+   * - setup slack, shift at FF (ps)
+     - +5285.7
+     - +5277.2
+   * - hold slack, shift at FF (ps)
+     - +7.2
+     - +6.4
+   * - clock gates beside the register files
+     - 0
+     - 0
+   * - flops behind them
+     - 0
+     - 0
+
+The block as a whole, from the project's own checks in the same runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2
+     - B0
+   * - flat setup at SS, hold at FF in func and shift
+     - +51.2, +10.9 and +7.2 ps
+     - +67.9, +10.3 and +6.4 ps
+   * - flat insertion delay at SS (at most 595 ps)
+     - 296.1 ps, levels within 35.1 ps
+     - 329.2 ps, levels within 44.4 ps
+   * - static drop, top and worst partition together
+     - 0.815%
+     - 0.726%
+   * - leakage at SS of the whole block
+     - 3.328 mW
+     - 3.387 mW
+   * - cells in the routed netlists of all levels
+     - 112,478
+     - 88,016
+   * - SLVT share
+     - 0% at every level
+     - 0% at every level
+
+``runs/cuyo_rou_b0.png`` shows B0's routed top (``make layout-pictures-b0``),
+and ``runs/epoch_bank_b0.png`` and ``runs/slot_tracker_b0.png`` its
+partitions.
+
 Release 1.3
 -----------
 

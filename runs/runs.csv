@@ -104,3 +104,21 @@ ci-12,all,ci,,,,,,,,a288527
 power-read-1,epoch_bank,power,,,,,,,19069,f3d530a
 power-read-1,slot_tracker,power,,,,,,,29829,f3d530a
 power-read-1,cuyo_rou_a1,power,,,,,,,6349,f3d530a
+signoff-11,epoch_bank,signoff,68.0,0.0,8.1,0,0,4085,19069,015e30b
+signoff-11,slot_tracker,signoff,37.7,0.0,10.4,0,0,6257,29829,015e30b
+signoff-11,cuyo_rou,signoff,148.5,0.0,7.2,0,0,46633,6349,015e30b
+signoff-11,cuyo_rou_eco,signoff,122.0,0.0,7.2,0,0,46642,6434,015e30b
+signoff-11,cuyo_rou_a1,signoff,148.9,0.0,7.2,0,0,46633,6349,015e30b
+signoff-11,cuyo_rou_eco_a1,signoff,121.4,0.0,7.2,0,0,46642,6434,015e30b
+signoff-11,epoch_bank_1ghz,signoff,37.2,0.0,12.5,0,0,,18905,015e30b
+signoff-11,slot_tracker_1ghz,signoff,29.7,0.0,8.4,0,0,,30208,015e30b
+signoff-11,cuyo_rou_1ghz,signoff,137.4,0.0,9.1,0,0,,6497,015e30b
+signoff-11,cuyo_rou_1ghz,flat,59.8,0.0,9.1,,,,112349,015e30b
+signoff-11,epoch_bank_b0,signoff,63.9,0.0,10.3,0,0,3657,12452,015e30b
+signoff-11,slot_tracker_b0,signoff,27.1,0.0,10.3,0,0,6460,31583,015e30b
+signoff-11,cuyo_rou_b0,signoff,94.5,0.0,6.4,0,0,,6601,015e30b
+signoff-11,cuyo_rou_b0,flat,67.9,0.0,6.4,,,,88016,015e30b
+b0-1,epoch_bank_b0,route,65.3,0.0,,,0,3657,12452,ff63d83
+b0-1,slot_tracker_b0,route,22.1,0.0,,,0,6460,31583,ff63d83
+b0-1,cuyo_rou_b0,route,81.9,0.0,,,0,42813,6601,ff63d83
+ci-14,all,ci,,,,,,,,da56581

@@ -53,6 +53,24 @@ cuyo_rou_a1,setup_slack_ns,0.14892
 cuyo_rou_a1,synth_cells,4280
 cuyo_rou_a1,timed_endpoints,5308
 cuyo_rou_a1,wire_length_um,71633.8
+cuyo_rou_b0,bench_cycles,3163
+cuyo_rou_b0,bench_release_latency_max,10
+cuyo_rou_b0,bench_stamps_in_per_kcycle,1000
+cuyo_rou_b0,bench_stamps_retired_per_kcycle,1000
+cuyo_rou_b0,bench_ticket_latency_max,8
+cuyo_rou_b0,cell_area_um2,893.273
+cuyo_rou_b0,core_area_um2,65806.4
+cuyo_rou_b0,die_area_um2,66923.4
+cuyo_rou_b0,excepted_endpoints,760
+cuyo_rou_b0,exceptions,8
+cuyo_rou_b0,hold_slack_ns,0.006448
+cuyo_rou_b0,max_delays_ns,11.1429
+cuyo_rou_b0,period_ns,1.14286
+cuyo_rou_b0,power_mw,84.1642
+cuyo_rou_b0,setup_slack_ns,0.094473
+cuyo_rou_b0,synth_cells,4200
+cuyo_rou_b0,timed_endpoints,5310
+cuyo_rou_b0,wire_length_um,70340.2
 cuyo_rou_eco,bench_cycles,3163
 cuyo_rou_eco,bench_release_latency_max,10
 cuyo_rou_eco,bench_stamps_in_per_kcycle,1000
@@ -123,6 +141,23 @@ epoch_bank_1ghz,setup_slack_ns,0.037168
 epoch_bank_1ghz,synth_cells,17505
 epoch_bank_1ghz,timed_endpoints,17654
 epoch_bank_1ghz,wire_length_um,107999
+epoch_bank_b0,bench_cycles,3163
+epoch_bank_b0,bench_release_latency_max,10
+epoch_bank_b0,bench_stamps_in_per_kcycle,1000
+epoch_bank_b0,bench_stamps_retired_per_kcycle,1000
+epoch_bank_b0,bench_ticket_latency_max,8
+epoch_bank_b0,cell_area_um2,2501.08
+epoch_bank_b0,core_area_um2,7114.57
+epoch_bank_b0,die_area_um2,7496.69
+epoch_bank_b0,excepted_endpoints,0
+epoch_bank_b0,exceptions,2
+epoch_bank_b0,hold_slack_ns,0.0103
+epoch_bank_b0,period_ns,1.14286
+epoch_bank_b0,power_mw,15.2081
+epoch_bank_b0,setup_slack_ns,0.063904
+epoch_bank_b0,synth_cells,10637
+epoch_bank_b0,timed_endpoints,17910
+epoch_bank_b0,wire_length_um,85817.8
 slot_tracker,bench_cycles,3163
 slot_tracker,bench_release_latency_max,10
 slot_tracker,bench_stamps_in_per_kcycle,1000
@@ -157,3 +192,20 @@ slot_tracker_1ghz,setup_slack_ns,0.029733
 slot_tracker_1ghz,synth_cells,26099
 slot_tracker_1ghz,timed_endpoints,17150
 slot_tracker_1ghz,wire_length_um,222648
+slot_tracker_b0,bench_cycles,3163
+slot_tracker_b0,bench_release_latency_max,10
+slot_tracker_b0,bench_stamps_in_per_kcycle,1000
+slot_tracker_b0,bench_stamps_retired_per_kcycle,1000
+slot_tracker_b0,bench_ticket_latency_max,8
+slot_tracker_b0,cell_area_um2,4157.85
+slot_tracker_b0,core_area_um2,11386
+slot_tracker_b0,die_area_um2,11851.7
+slot_tracker_b0,excepted_endpoints,0
+slot_tracker_b0,exceptions,2
+slot_tracker_b0,hold_slack_ns,0.01027
+slot_tracker_b0,period_ns,1.14286
+slot_tracker_b0,power_mw,21.0274
+slot_tracker_b0,setup_slack_ns,0.027117
+slot_tracker_b0,synth_cells,27244
+slot_tracker_b0,timed_endpoints,17666
+slot_tracker_b0,wire_length_um,234291
