@@ -122,3 +122,4 @@ b0-1,epoch_bank_b0,route,65.3,0.0,,,0,3657,12452,ff63d83
 b0-1,slot_tracker_b0,route,22.1,0.0,,,0,6460,31583,ff63d83
 b0-1,cuyo_rou_b0,route,81.9,0.0,,,0,42813,6601,ff63d83
 ci-14,all,ci,,,,,,,,da56581
+ci-15,all,ci,,,,,,,,55041b2

@@ -137,5 +137,7 @@ enable survivor of run record b0-1 (bit 9 of the retire predecode stuck at
 CI
 --
 
-CI (``.ci/run`` on a clean clone with an empty HOME) is given in
-``runs/runs.csv``.
+CI (``.ci/run`` on a clean clone with an empty HOME) passed its 31 steps in
+576 s on commit da56581 (run ci-14, beside B0's flat timing) and in 483 s on
+commit 55041b2 (run ci-15), which adds B0's lock, design and bench runs to
+the 27 steps of release 1.3.
