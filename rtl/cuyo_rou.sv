@@ -146,7 +146,11 @@ module cuyo_rou import rou_pkg::*; (
     .join_empty       (join_empty)
   );
 
-  assign hub_empty = !stamp_present && join_empty;
+  // No stamp between the raster input register and the tracker's count: a
+  // stamp is in the raster input register, then in the dispatch register,
+  // then in the join, and the tracker counts its slot live from the second
+  // edge after its transfer, when it reaches the join.
+  assign hub_empty = !stamp_present && !dispatch_valid && join_empty;
 
   // retire input and lookup
   logic                 lookup_valid;

@@ -98,18 +98,18 @@ module top_reg_core import rou_pkg::*; (
     end
   end
 
-  // Apply a new key only when no slot is live and no stamp sits between the
-  // raster register and the join. The join holds a stamp long after the
-  // tracker has counted its slot live.
+  // Apply a new key only when no slot is live, counting a slot from its
+  // stamp's transfer: the tracker counts it two edges after the transfer,
+  // and the hub covers the stamp until then.
   logic idle;
 
-  assign idle = status_live == '0;
+  assign idle = status_live == '0 && hub_empty;
   assign key_pending = key_written != hash_key;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hash_key <= '0;
-    end else if (key_pending && idle && hub_empty) begin
+    end else if (key_pending && idle) begin
       hash_key <= key_written;
     end
   end

@@ -39,12 +39,15 @@ module top_reset (
     .rst_n       (bus_rst_n)
   );
 
-  // core reset as seen by the register bus
-  rou_reset_sync u_bus_core_sync (
-    .clk         (s_axi_aclk),
-    .test_mode   (test_mode),
-    .async_rst_n (rst_n),
-    .rst_n       (bus_core_rst_n)
+  // Core reset as seen by the register bus
+  // The register bus side reads this as data in its handshake sequence, whose
+  // registers the core reset does not clear, so its assertion passes two
+  // flops as its release does, and every such register sees one value at
+  // each edge.
+  rou_sync u_bus_core_sync (
+    .clk (s_axi_aclk),
+    .d   (rst_n),
+    .q   (bus_core_rst_n)
   );
 
 endmodule

@@ -106,19 +106,28 @@ reason = "held still from before request rises (or acknowledge, for the read dat
 
 # Resets
 # Both resets assert asynchronously and are released through rou_reset_sync in
-# each domain that they clear. In test mode the synchronizers pass the raw
-# reset, which the tester holds inactive while it shifts.
+# each domain that they clear. The register bus side also reads the core reset
+# as data, through a two-flop rou_sync, so that its registers see the
+# assertion at a clock edge too. In test mode the reset synchronizers pass the
+# raw reset, which the tester holds inactive while it shifts.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_reset.u_bus_core_sync.stage1*"]
+modes = ["func"]
+reason = "the register bus side reads the core reset as data in its handshake sequence, whose registers the core reset does not clear, so its assertion and its release both pass two flops in s_axi_aclk"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
-reason = "asynchronous assertion, release through two flops in each clock domain"
+reason = "asynchronous assertion, release through two flops in each clock domain that the reset clears"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets inactive through the shift"
+reason = "test_mode passes both resets straight to the registers that the reset synchronizers clear, and the tester holds both resets inactive through the shift"
 
 # Register bus bits that the register file does not use
 [[allow]]

@@ -1,5 +1,5 @@
 diff --git a/rtl/cuyo_rou.sv b/rtl/cuyo_rou.sv
-index 8251b4b..cc35af3 100644
+index ad15f61..d169698 100644
 --- a/rtl/cuyo_rou.sv
 +++ b/rtl/cuyo_rou.sv
 @@ -77,6 +77,7 @@ module cuyo_rou import rou_pkg::*; (
@@ -19,7 +19,7 @@ index 8251b4b..cc35af3 100644
      .ingress_open     (ingress_open),
      .key_pending      (key_pending),
      .hash_key         (hash_key),
-@@ -230,6 +231,7 @@ module cuyo_rou import rou_pkg::*; (
+@@ -234,6 +235,7 @@ module cuyo_rou import rou_pkg::*; (
      .status_error_kind (status_error_kind),
      .status_error_slot (status_error_slot),
      .ingress_enable    (ingress_enable),
@@ -28,7 +28,7 @@ index 8251b4b..cc35af3 100644
      .hash_key          (hash_key),
      .hold_limit        (hold_limit)
 diff --git a/rtl/top_reg_core.sv b/rtl/top_reg_core.sv
-index ccd1948..22abd0e 100644
+index 555ea79..ea3f059 100644
 --- a/rtl/top_reg_core.sv
 +++ b/rtl/top_reg_core.sv
 @@ -26,12 +26,13 @@ module top_reg_core import rou_pkg::*; (
