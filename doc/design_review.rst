@@ -135,13 +135,16 @@ a check or the layout at risk.
      - testbench reset runs, whose shader-export model drops its slots at
        each core reset
    * - C3
-     - One retire can complete a slot in each of the four banks in one
-       cycle. The release port takes one slot per cycle, so a release can
-       wait behind up to three others and exceed 11 cycles.
+     - Retires come one per cycle, and each can complete a slot in each of
+       the four banks. The release port takes one slot per cycle, so
+       releases queue behind as many releasable slots as there are: four
+       retires on consecutive edges, each completing four slots, give
+       releases 10 to 22 cycles after their retires.
      - minor
      - No design change, because one release per cycle matches the stamp
-       rate. The bound is stated for a release with none ahead of it, and
-       each release ahead adds one cycle (Cuyo-ROU interface, Release).
+       rate. The bound is stated for a release with none ahead of it, and a
+       release waits one cycle for each release ahead of it, with no bound
+       below the number of slots (Cuyo-ROU interface, Release).
      - testbench run in which four wakes complete four slots in one cycle,
        whose latency check allows one cycle per release ahead
 

@@ -168,6 +168,27 @@ applied, in stepping A1 while the error stop holds it (see `Error stop`_), and
 when any internal credit (free slots, bank input queues, waiter entries) is
 exhausted.
 
+Once the last cause has ended, ``raster_ready`` is sampled high again at the
+edge that the table gives, counted from the edge named beside the cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - cause that ended
+     - ``raster_ready`` sampled high from
+   * - a ``CTRL`` write that sets ``INGRESS_EN``, carried out in the ``clk``
+       domain at edge *c*, or a hash key applied at edge *c*
+     - edge *c* + 2
+   * - a pending hash key, when the retire of the last live slot transfers
+       at edge *n* (the key is applied at edge *n* + 4)
+     - edge *n* + 6
+   * - no free slot, when the retire that frees one transfers at edge *n*
+     - edge *n* + 6
+   * - no free waiter entry, when the retire that wakes a waiting quad, and
+       so frees its entry, transfers at edge *n*
+     - edge *n* + 7
+
 A stamp with ``raster_quad_mask`` of zero is legal. It takes a slot, gets a
 ticket with all four ready bits set, and must be retired like any other stamp.
 
@@ -211,8 +232,9 @@ none. It sends a retire (``retire_valid`` high for one transfer edge, with
 ``retire_credit`` pulse returns one credit. Cuyo-ROU owns 8 retire-queue
 entries and returns 8 credits after every core reset: ``retire_credit`` is high
 for 8 consecutive cycles, the first of which is sampled at edge 140 or 141
-counted from the first edge at which ``rst_n`` is sampled high. After that, one
-credit is returned for each retire, at most 4 cycles after its transfer.
+counted from the first edge at which ``rst_n`` is sampled high. One credit is
+returned for each retire, at most 4 cycles after its transfer or after the
+last of the eight, whichever is later.
 
 A retire is legal for a slot whose stamp has been ticketed and released
 (ticket ready bits all 1, or the slot seen on the release port) and not yet
@@ -228,25 +250,29 @@ Release
 
 ``release_valid`` is high for one cycle per released slot. A slot is released
 once its stamp's ticket has gone out with at least one ready bit 0 and every
-quad that was 0 in it has been woken by retires. When several slots become
-releasable in the same cycle they are released one per cycle, in round-robin
-order of slot number starting after the last released slot.
+quad that was 0 in it has been woken by retires. Slots waiting for release go
+out one per cycle, in round-robin order of slot number starting after the last
+released slot, whenever they became releasable.
 
 Latency from the retire that wakes a slot's last waiting quad to that slot's
 release is at most 11 cycles: if the retire transfers at edge *n*,
 ``release_valid`` is sampled high at edge *n* + 11 at the latest, when no
 other release is ahead of it. The design gives 10 cycles. A single retire can
-complete up to four slots (one per bank), and a release that waits behind
-others is late by one cycle for each release ahead of it.
+complete up to four slots (one per bank), and retires come one per cycle, so
+a release waits one cycle for each release ahead of it, with no bound below
+the number of slots.
 
 Registers
 ---------
 
 The register bus is an AXI4-Lite slave with a 12-bit byte address and 32-bit
-data. Bits [1:0] of an address are ignored. It accepts one access at a time:
-the write address and write data are taken together, in one cycle, once both
-are valid, and a read is taken only while no write is pending. When a write
-and a read are offered in the same cycle, the write is taken first. The
+data. Bits [1:0] of an address are ignored. It accepts one access at a time,
+and the write address and write data are taken together, in one cycle. Each
+access is chosen one ``s_axi_aclk`` edge before it is taken: a write once
+``s_axi_awvalid`` and ``s_axi_wvalid`` are both high at an edge, otherwise a
+read whose ``s_axi_arvalid`` is high at that edge. The next access can be
+taken at the earliest at the second ``s_axi_aclk`` edge after the previous
+response's transfer. The
 response is ``OKAY`` (0) for a mapped address and ``SLVERR`` (2) for any other,
 which reads as 0 and ignores writes. A write changes only the byte lanes whose
 ``s_axi_wstrb`` bit is set. Every register lives in the ``clk`` domain, and each
@@ -286,7 +312,7 @@ takes several cycles of both clocks.
      - ``STATUS``
      - RO
      -
-     - [0] ``TABLES_READY``: the table clear has finished. [1] ``IDLE``: no slot is live. [2] ``KEY_PENDING``: a written key waits to be applied. [3] ``HOLD``: some bank holds a quad. [25:16] ``LIVE_SLOTS``: slots taken by stamps and not yet retired
+     - [0] ``TABLES_READY``: the table clear has finished. [1] ``IDLE``: no slot is live, counting a slot from its stamp's transfer. [2] ``KEY_PENDING``: a written key waits to be applied. [3] ``HOLD``: some bank holds a quad. [25:16] ``LIVE_SLOTS``: slots taken by stamps and not yet retired, each counted from the second edge after its stamp's transfer
    * - 0x014
      - ``STALL_CYCLES``
      - RO, write clears
@@ -425,11 +451,18 @@ Resets
      - the register bus side only: a response not yet given is dropped. Core state and register values stay
 
 Both resets assert asynchronously and are released through synchronizers, two
-stages in each clock domain. ``rst_n`` reaches the register bus side through a
-synchronizer of its own, so the register bus accepts no access while the core
-is in reset, and none for three ``s_axi_aclk`` cycles after ``rst_n`` rises.
-The register bus accepts nothing while ``s_axi_aresetn`` is low or for three
-``s_axi_aclk`` cycles after it rises.
+stages in each clock domain. The register bus side takes ``rst_n`` through a
+two-stage synchronizer of its own, for its assertion as for its release.
+Counted from the first ``s_axi_aclk`` edge at which ``rst_n`` is sampled low
+(edge 1), an access can still be taken at edges 1 to 3. None is taken from
+edge 4 on, until the fourth ``s_axi_aclk`` edge at which ``rst_n`` is sampled
+high again. An access taken at edge 3 or before is answered as any access in
+flight (see `Core reset in mid-traffic`_): if the ``clk`` side had not carried
+it out before the reset, it is carried out and answered after the reset. The
+register bus accepts nothing while ``s_axi_aresetn`` is low or for three
+``s_axi_aclk`` cycles after it rises, and ``s_axi_bvalid`` and
+``s_axi_rvalid`` fall as ``s_axi_aresetn`` asserts, so both are low at every
+edge at which it is sampled low.
 
 Table clear
 ~~~~~~~~~~~
@@ -438,8 +471,9 @@ The issue and retire counts are held in SRAM, which no reset clears and which
 holds any value at power-up. After every core reset each bank writes zero to
 all 128 words of its four macros, which takes 128 cycles, and reports its tables
 ready. ``raster_ready`` stays low until every bank is ready, so issue equals
-retire at every index before the first stamp. ``raster_ready`` can first be high
-at edge 136 counted from the first edge at which ``rst_n`` is sampled high.
+retire at every index before the first stamp. ``raster_ready`` rises at edge
+136, counted from the first edge at which ``rst_n`` is sampled high, unless
+something else holds it low.
 ``STATUS.TABLES_READY`` shows the same state.
 
 Core reset in mid-traffic
@@ -457,9 +491,11 @@ while ``rst_n`` is low and until the first of its credits has been returned.
 
 At an edge where ``rst_n`` is sampled low no stamp and no retire is taken,
 whatever ``raster_ready`` shows. The outputs are cleared by synchronous
-registers, so ``raster_ready``, ``ticket_valid``, ``release_valid`` and
-``retire_credit`` can still be high at the first edge at which ``rst_n`` is
-sampled low, and are low from the second such edge until the reset ends.
+registers, so ``raster_ready``, ``ticket_valid`` and ``retire_credit`` can
+still be high at the first edge at which ``rst_n`` is sampled low. The
+tracker takes its reset from a register one ``clk`` edge behind the top's, so
+``release_valid`` can be high at the first two such edges. All four are low
+from then on until the reset ends.
 
 A register access in flight when ``rst_n`` asserts is answered normally, but
 not before the reset ends if the ``clk`` side had not yet carried it out. An
@@ -496,7 +532,7 @@ Ordering and collisions
    * - several slots completing in one cycle
      - each is released once, one per cycle, round-robin
    * - wake before join
-     - a quad can be woken before its stamp's ticket has gone out. It is then released after the ticket, once all the stamp's waiting quads are woken; a stamp all of whose quads are ready at the join is released by its ticket
+     - a quad can be woken before its stamp's ticket has gone out. It is then released after the ticket, once all the stamp's waiting quads are woken; a stamp all of whose quads are ready at the join is released by its ticket. A slot whose waiting quads were all woken before its ticket is released 3 cycles after the ticket (ticket sampled at edge *t*, ``release_valid`` at edge *t* + 3), later by one cycle for each release ahead of it
    * - retire of a free slot
      - rejected, kind 1: no state changes, ``ERROR_COUNT`` counts it, ``ERROR_LAST`` records it, and a credit is returned
    * - retire of a slot taken but not yet ticketed
@@ -521,7 +557,9 @@ An index has *n* outstanding quads when its issue count less its retire count,
 modulo 256, is *n*. A quad whose index has at least ``HOLD_LIMIT`` outstanding
 is held in its bank before it takes a ticket. It takes its ticket, and the bank
 goes on, in the cycle after a retire at its index brings the outstanding count
-below the limit. While a bank holds a quad the other banks go on until their
+below the limit. At the ports, for a retire at edge *n* that frees the last
+held quad of a stamp, the stamp's ticket is sampled at edge *n* + 9, unless
+another hold delays it. While a bank holds a quad the other banks go on until their
 input queues fill, and tickets still come out in stamp order.
 
 Waiter credits keep at most ``WAITERS`` + 1 quads outstanding at one index
