@@ -99,13 +99,13 @@ through a ``rou_reset_sync`` of two stages in each clock domain that it
 clears. ASAP7 scan flops have no asynchronous reset, so the top turns the
 synchronized ``rst_n`` into a registered synchronous reset and hands one copy
 to each partition on its ``rst_n`` port, and every other register is reset
-synchronously. Two registers are the exception: the register bus clears
-``s_axi_bvalid`` and ``s_axi_rvalid`` asynchronously with its synchronized
-reset, because AXI wants them low at every edge of a bus reset, and these
-two stay out of the scan chains. The register bus side also reads the core
-reset as data in its handshake sequence, whose registers that reset does not
-clear, so it takes ``rst_n`` through a two-flop ``rou_sync`` that
-synchronizes the assertion as well as the release. The minimum low times in Cuyo-ROU interface, Resets cover the
+synchronously. AXI wants ``s_axi_bvalid`` and ``s_axi_rvalid`` low at every
+edge of a bus reset, so the register bus gates both with ``s_axi_aresetn``
+itself, since its registers clear only at the next edge. The register bus
+side also reads the core reset as data in its handshake sequence, whose
+registers that reset does not clear, so it takes ``rst_n`` through a
+two-flop ``rou_sync`` that synchronizes the assertion as well as the
+release. The minimum low times in Cuyo-ROU interface, Resets cover the
 two synchronizer stages, the top's reset register, one clock edge for the
 partitions' synchronous resets and the four-phase handshake of the register
 crossing, with margin. While ``test_mode`` is high the synchronizers pass

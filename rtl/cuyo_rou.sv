@@ -178,6 +178,7 @@ module cuyo_rou import rou_pkg::*; (
 
   top_reg_bus u_reg_bus (
     .s_axi_aclk    (s_axi_aclk),
+    .s_axi_aresetn (s_axi_aresetn),
     .bus_rst_n     (bus_rst_n),
     .core_rst_n    (bus_core_rst_n),
     .s_axi_awvalid (s_axi_awvalid),

@@ -2,6 +2,7 @@
 
 module top_reg_bus (
   input  logic        s_axi_aclk,
+  input  logic        s_axi_aresetn,
   input  logic        bus_rst_n,
   input  logic        core_rst_n,
 
@@ -47,6 +48,16 @@ module top_reg_bus (
 
   state_t state;
 
+  // Response valids
+  // AXI wants both low at every edge at which the register bus reset is low.
+  // The registers clear only at the next edge, so the outputs are also gated
+  // with the reset pin itself. The registers are already low when it rises.
+  logic bvalid;
+  logic rvalid;
+
+  assign s_axi_bvalid = bvalid && s_axi_aresetn;
+  assign s_axi_rvalid = rvalid && s_axi_aresetn;
+
   // keep only the upper response bit, where OKAY and SLVERR differ
   logic write_error;
   logic read_error;
@@ -82,7 +93,9 @@ module top_reg_bus (
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;
+      bvalid <= 1'b0;
       write_error <= 1'b0;
+      rvalid <= 1'b0;
       read_error <= 1'b0;
       s_axi_rdata <= '0;
       request <= 1'b0;
@@ -119,8 +132,10 @@ module top_reg_bus (
           if (core_rst_n && acknowledge_sync) begin
             request <= 1'b0;
             if (access_write) begin
+              bvalid <= 1'b1;
               write_error <= !mapped;
             end else begin
+              rvalid <= 1'b1;
               read_error <= !mapped;
               s_axi_rdata <= mapped ? read_data : '0;
             end
@@ -129,10 +144,12 @@ module top_reg_bus (
         end
 
         RESPOND: begin
-          if (s_axi_bvalid && s_axi_bready) begin
+          if (bvalid && s_axi_bready) begin
+            bvalid <= 1'b0;
             state <= IDLE;
           end
-          if (s_axi_rvalid && s_axi_rready) begin
+          if (rvalid && s_axi_rready) begin
+            rvalid <= 1'b0;
             state <= IDLE;
           end
         end
@@ -141,33 +158,6 @@ module top_reg_bus (
           state <= IDLE;
         end
       endcase
-    end
-  end
-
-  // Response valids
-  // AXI wants both low at every edge at which the register bus reset is low,
-  // so the reset clears them as it asserts, and they are released at the
-  // edge at which the handshake sequence leaves its reset. They rise as the
-  // sequence takes the acknowledge and fall with the response's transfer.
-  logic respond;
-
-  assign respond = state == WAIT && core_rst_n && acknowledge_sync;
-
-  always_ff @(posedge s_axi_aclk or negedge bus_rst_n) begin
-    if (!bus_rst_n) begin
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
-    end else begin
-      if (respond && access_write) begin
-        s_axi_bvalid <= 1'b1;
-      end else if (state == RESPOND && s_axi_bready) begin
-        s_axi_bvalid <= 1'b0;
-      end
-      if (respond && !access_write) begin
-        s_axi_rvalid <= 1'b1;
-      end else if (state == RESPOND && s_axi_rready) begin
-        s_axi_rvalid <= 1'b0;
-      end
     end
   end
 

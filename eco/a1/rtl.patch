@@ -1,5 +1,5 @@
 diff --git a/rtl/cuyo_rou.sv b/rtl/cuyo_rou.sv
-index ad15f61..d169698 100644
+index 607a46e..7d205b2 100644
 --- a/rtl/cuyo_rou.sv
 +++ b/rtl/cuyo_rou.sv
 @@ -77,6 +77,7 @@ module cuyo_rou import rou_pkg::*; (
@@ -19,7 +19,7 @@ index ad15f61..d169698 100644
      .ingress_open     (ingress_open),
      .key_pending      (key_pending),
      .hash_key         (hash_key),
-@@ -234,6 +235,7 @@ module cuyo_rou import rou_pkg::*; (
+@@ -235,6 +236,7 @@ module cuyo_rou import rou_pkg::*; (
      .status_error_kind (status_error_kind),
      .status_error_slot (status_error_slot),
      .ingress_enable    (ingress_enable),
