@@ -138,9 +138,10 @@ if {$mode ne "func"} {
   set_input_delay {*}$bus -max $bus_max [get_ports s_axi_aresetn]
   set_input_delay {*}$bus -min 0 [get_ports s_axi_aresetn]
 } else {
-  # Otherwise rst_n and s_axi_aresetn only clear the two-flop reset
-  # synchronizers, whose release is taken on their own clocks, so they have no
-  # port budget. Their delay is bounded by the core period, and hold does not apply.
+  # Otherwise rst_n and s_axi_aresetn clear the two-flop reset synchronizers,
+  # rst_n enters the register bus side's own synchronizer, and s_axi_aresetn
+  # gates the two response valids. None of these has a port budget, so their
+  # delay is bounded by the core period, and hold does not apply.
   set_max_delay -ignore_clock_latency -from $async_resets $core_period
   set_false_path -hold -from $async_resets
 }
