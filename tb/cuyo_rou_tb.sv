@@ -21,6 +21,7 @@ module cuyo_rou_tb;
   localparam int BUS_RESET_ACLK = 8;
   localparam int BUS_RESET_CLK = 16;
   localparam int BUS_QUIET_ACLK = 3;
+  localparam int CORE_RESET_TAKE_ACLK = 3;
   localparam int HOLD_LIMIT_SETTLE = 4;
 
   // A ticket that comes late behind a hold has no bound of its own, so a
@@ -226,9 +227,7 @@ module cuyo_rou_tb;
   int    run_edge;
   int    reset_low_edges;
   bit    core_judged;
-  realtime core_fall_time;
-  realtime core_rise_time;
-  int      reset_stamp_mark;
+  int    reset_stamp_mark;
 
   // stamp records, by stamp number
   int          stamp_count;

@@ -3,8 +3,10 @@
   // register bus state
   int          aclk_edges;
   int          bus_low_edges;
+  int          bus_high_edges;
   bit          bus_judged;
-  realtime     bus_rise_time;
+  int          core_low_aclk_edges;
+  int          core_high_aclk_edges;
   bit          write_pending;
   bit          read_pending;
   bit          bvalid_waiting;
@@ -46,23 +48,31 @@
     end
   end
 
-  // no access may be taken while either reset is low or within three cycles after it rises
+  // No access may be taken from the fourth s_axi_aclk edge at which rst_n is
+  // low, while s_axi_aresetn is low, or at the first three edges after
+  // either reset rises. The register bus sees rst_n through two flops, so an
+  // access offered at the first or second low edge is still taken.
   function automatic bit bus_quiet();
-    realtime now;
-    now = $realtime;
-    if (!rst_n && now >= core_fall_time + RESET_GRACE * aclk_period) begin
-      return 1;
+    if (!rst_n) begin
+      return core_low_aclk_edges > CORE_RESET_TAKE_ACLK;
     end
-    if (rst_n && now < core_rise_time + BUS_QUIET_ACLK * aclk_period) begin
-      return 1;
-    end
-    return now < bus_rise_time + BUS_QUIET_ACLK * aclk_period;
+    return core_high_aclk_edges <= BUS_QUIET_ACLK || bus_high_edges <= BUS_QUIET_ACLK;
   endfunction
 
   always @(posedge s_axi_aclk) begin
     aclk_edges++;
+
+    // count the edges of the core reset as the register bus samples it
+    if (rst_n) begin
+      core_high_aclk_edges++;
+    end else begin
+      core_low_aclk_edges = core_high_aclk_edges > 0 ? 1 : core_low_aclk_edges + 1;
+      core_high_aclk_edges = 0;
+    end
+
     if (!s_axi_aresetn) begin
       bus_low_edges++;
+      bus_high_edges = 0;
       write_pending = 0;
       read_pending = 0;
       bvalid_waiting = 0;
@@ -78,6 +88,7 @@
       end
     end else begin
       bus_low_edges = 0;
+      bus_high_edges++;
       if (bus_judged && core_judged) begin
         bus_edge();
       end
@@ -102,7 +113,9 @@
 
     // acceptance rules
     if ((aw_taken || w_taken || ar_taken) && bus_quiet()) begin
-      fail("register access taken during a reset or within three s_axi_aclk cycles after it");
+      fail($sformatf("register access taken %s", either(rst_n,
+           "within three s_axi_aclk cycles after a reset",
+           $sformatf("at edge %0d of a core reset", core_low_aclk_edges))));
     end
     if (aw_taken != w_taken) begin
       fail($sformatf("write address and data not taken together (address %b, data %b)", aw_taken, w_taken));

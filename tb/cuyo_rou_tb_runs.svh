@@ -16,9 +16,9 @@
     bus_low_edges = 0;
     core_judged = 0;
     bus_judged = 0;
-    core_fall_time = 0;
-    core_rise_time = 0;
-    bus_rise_time = 0;
+    bus_high_edges = 0;
+    core_low_aclk_edges = 0;
+    core_high_aclk_edges = 0;
     write_pending = 0;
     read_pending = 0;
     bvalid_waiting = 0;
@@ -142,7 +142,6 @@
     raster_hold = 0;
     reset_stamp_mark = stamp_count;
     rst_n = 1'b0;
-    core_fall_time = $realtime;
     aclk_start = aclk_edges;
     repeat (CORE_RESET_CLK + extra_cycles) begin
       @(posedge clk);
@@ -152,7 +151,6 @@
     end
     #(clk_period * 0.3);
     rst_n = 1'b1;
-    core_rise_time = $realtime;
     offer_in_reset = 0;
   endtask
 
@@ -169,7 +167,6 @@
     end
     #(aclk_period * 0.3);
     s_axi_aresetn = 1'b1;
-    bus_rise_time = $realtime;
   endtask
 
   // both resets fall together and each rises after its own minimum
@@ -180,7 +177,6 @@
     stall_exact = 0;
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
-    core_fall_time = $realtime;
     clk_start = clk_edges;
     aclk_start = aclk_edges;
     fork
@@ -190,7 +186,6 @@
         end
         #(clk_period * 0.3);
         rst_n = 1'b1;
-        core_rise_time = $realtime;
       end
       begin
         while (aclk_edges - aclk_start < BUS_RESET_ACLK || clk_edges - clk_start < BUS_RESET_CLK) begin
@@ -198,7 +193,6 @@
         end
         #(aclk_period * 0.3);
         s_axi_aresetn = 1'b1;
-        bus_rise_time = $realtime;
       end
     join
   endtask
@@ -248,15 +242,12 @@
     end else begin
       rst_n = 1'b0;
       s_axi_aresetn = 1'b0;
-      core_fall_time = $realtime;
       while (clk_edges < CORE_RESET_CLK || aclk_edges < BUS_RESET_ACLK) begin
         @(posedge clk);
       end
       #(clk_period * 0.3);
       s_axi_aresetn = 1'b1;
-      bus_rise_time = $realtime;
       rst_n = 1'b1;
-      core_rise_time = $realtime;
     end
     check_register(REG_ID, ID_VALUE, "ID after reset");
     wait_core_ready();

@@ -1,17 +1,17 @@
 diff --git a/tb/cuyo_rou_tb.sv b/tb/cuyo_rou_tb.sv
-index 917f43f..0f48296 100644
+index b190cf3..d0f9b38 100644
 --- a/tb/cuyo_rou_tb.sv
 +++ b/tb/cuyo_rou_tb.sv
-@@ -22,6 +22,8 @@ module cuyo_rou_tb;
-   localparam int BUS_RESET_CLK = 16;
+@@ -23,6 +23,8 @@ module cuyo_rou_tb;
    localparam int BUS_QUIET_ACLK = 3;
+   localparam int CORE_RESET_TAKE_ACLK = 3;
    localparam int HOLD_LIMIT_SETTLE = 4;
 +  localparam int ERROR_RECORD_EDGES = 4;
 +  localparam int STOP_EDGES = 2;
  
    // A ticket that comes late behind a hold has no bound of its own, so a
    // waiting stamp may then be released this many edges after its ticket.
-@@ -47,7 +49,11 @@ module cuyo_rou_tb;
+@@ -48,7 +50,11 @@ module cuyo_rou_tb;
    localparam logic [11:0] REG_ERROR_COUNT = 12'h01C;
    localparam logic [11:0] REG_ERROR_LAST = 12'h020;
    localparam logic [11:0] REG_WAITERS = 12'h024;
@@ -24,7 +24,7 @@ index 917f43f..0f48296 100644
    localparam logic [1:0] OKAY = 2'd0;
    localparam logic [1:0] SLVERR = 2'd2;
  
-@@ -302,6 +308,15 @@ module cuyo_rou_tb;
+@@ -301,6 +307,15 @@ module cuyo_rou_tb;
    int          expect_error_count;
    logic [31:0] expect_error_last;
  
@@ -40,7 +40,7 @@ index 917f43f..0f48296 100644
    // counts for the summary and the figures
    int total_stamps;
    int total_tickets;
-@@ -435,6 +450,11 @@ module cuyo_rou_tb;
+@@ -434,6 +449,11 @@ module cuyo_rou_tb;
    logic       seen_release_valid;
    logic [8:0] seen_release_slot;
  
@@ -52,7 +52,7 @@ index 917f43f..0f48296 100644
    // ---------------------------------------------------------------------
    // scoreboard functions
  
-@@ -492,6 +512,9 @@ module cuyo_rou_tb;
+@@ -491,6 +511,9 @@ module cuyo_rou_tb;
      expect_stall_cycles = 0;
      expect_error_count = 0;
      expect_error_last = 0;
@@ -62,7 +62,7 @@ index 917f43f..0f48296 100644
      first_ready_edge = 0;
      first_retire_edge = 0;
    endfunction
-@@ -854,6 +877,13 @@ module cuyo_rou_tb;
+@@ -853,6 +876,13 @@ module cuyo_rou_tb;
      end
    endfunction
  
@@ -76,7 +76,7 @@ index 917f43f..0f48296 100644
    // retire credits
    function automatic void take_credit();
      if (initial_credits < RETIRE_CREDITS) begin
-@@ -919,6 +949,10 @@ module cuyo_rou_tb;
+@@ -918,6 +948,10 @@ module cuyo_rou_tb;
      if (drive_retire_kind == KIND_LEGAL) begin
        retire_stamp(drive_retire_stamp, edge_number);
      end else begin
@@ -87,7 +87,7 @@ index 917f43f..0f48296 100644
        expect_error_count++;
        expect_error_last = {1'b1, 13'b0, 2'(drive_retire_kind), 7'b0, retire_slot};
        total_errors++;
-@@ -951,6 +985,9 @@ module cuyo_rou_tb;
+@@ -950,6 +984,9 @@ module cuyo_rou_tb;
    // judge each rising edge of clk
    always @(posedge clk) begin
      clk_edges++;
@@ -97,7 +97,7 @@ index 917f43f..0f48296 100644
      if (!rst_n) begin
        core_reset_edge();
      end else begin
-@@ -1017,6 +1054,10 @@ module cuyo_rou_tb;
+@@ -1016,6 +1053,10 @@ module cuyo_rou_tb;
      if (raster_valid && seen_raster_ready !== 1'b1 && expect_ctrl[1]) begin
        expect_stall_cycles++;
      end
@@ -108,7 +108,7 @@ index 917f43f..0f48296 100644
  
      if (seen_ticket_valid === 1'b1) begin
        take_ticket(edge_number, seen_ticket_slot, seen_ticket_ready);
-@@ -1213,7 +1254,8 @@ module cuyo_rou_tb;
+@@ -1212,7 +1253,8 @@ module cuyo_rou_tb;
      player_line++;
    endtask
  
@@ -120,10 +120,10 @@ index 917f43f..0f48296 100644
  
  endmodule
 diff --git a/tb/cuyo_rou_tb_bus.svh b/tb/cuyo_rou_tb_bus.svh
-index fa3c9f9..29ee9b1 100644
+index e1510dc..493510e 100644
 --- a/tb/cuyo_rou_tb_bus.svh
 +++ b/tb/cuyo_rou_tb_bus.svh
-@@ -388,7 +388,13 @@
+@@ -401,7 +401,13 @@
    function automatic void apply_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
      logic [31:0] value;
      case ({address[11:2], 2'b00})
@@ -138,7 +138,7 @@ index fa3c9f9..29ee9b1 100644
        REG_HASH_KEY: begin
          expect_hash_key = merge(expect_hash_key, data, strobe) & 32'h7FF;
          if (live_count == 0) begin
-@@ -404,7 +410,10 @@
+@@ -417,7 +423,10 @@
          stall_exact = 1;
        end
        REG_ERROR_COUNT: expect_error_count = 0;
@@ -150,7 +150,7 @@ index fa3c9f9..29ee9b1 100644
        default: ;
      endcase
    endfunction
-@@ -428,7 +437,15 @@
+@@ -441,7 +450,15 @@
                                  input logic [3:0] strobe = 4'hF, input int style = 0);
      logic [1:0] response;
      bit done;
@@ -167,7 +167,7 @@ index fa3c9f9..29ee9b1 100644
        fail($sformatf("write of %03h lost", address));
        return;
 diff --git a/tb/cuyo_rou_tb_runs.svh b/tb/cuyo_rou_tb_runs.svh
-index a36e2aa..981a2a9 100644
+index 9f6b09f..6d7a3ba 100644
 --- a/tb/cuyo_rou_tb_runs.svh
 +++ b/tb/cuyo_rou_tb_runs.svh
 @@ -49,6 +49,7 @@
@@ -178,7 +178,7 @@ index a36e2aa..981a2a9 100644
      bus_garbage = 0;
      total_stamps = 0;
      total_tickets = 0;
-@@ -840,7 +841,9 @@
+@@ -831,7 +832,9 @@
      check_register(REG_HOLD_LIMIT, 32'hFE, "HOLD_LIMIT");
      write_register(REG_HOLD_LIMIT, 32'hFF);
      write_register(REG_CTRL, 32'hFFFF_FFFF);
@@ -189,7 +189,7 @@ index a36e2aa..981a2a9 100644
  
      // every handshake order, with slow response ready
      for (int style = 0; style < 4; style++) begin
-@@ -1879,6 +1882,7 @@
+@@ -1870,6 +1873,7 @@
        "slots": run_slots();
        "free_pick": run_free_pick();
        "waiters": run_waiters();
