@@ -7,6 +7,7 @@
   bit          bus_judged;
   int          core_low_aclk_edges;
   int          core_high_aclk_edges;
+  int          taken_reset_edge;
   bit          write_pending;
   bit          read_pending;
   bit          bvalid_waiting;
@@ -116,6 +117,9 @@
       fail($sformatf("register access taken %s", either(rst_n,
            "within three s_axi_aclk cycles after a reset",
            $sformatf("at edge %0d of a core reset", core_low_aclk_edges))));
+    end
+    if (aw_taken || ar_taken) begin
+      taken_reset_edge = rst_n ? 0 : core_low_aclk_edges;
     end
     if (aw_taken != w_taken) begin
       fail($sformatf("write address and data not taken together (address %b, data %b)", aw_taken, w_taken));

@@ -19,6 +19,7 @@
     bus_high_edges = 0;
     core_low_aclk_edges = 0;
     core_high_aclk_edges = 0;
+    taken_reset_edge = 0;
     write_pending = 0;
     read_pending = 0;
     bvalid_waiting = 0;
@@ -130,10 +131,16 @@
   // resets
 
   // rst_n low for its minimum, 16 clk edges and 4 s_axi_aclk edges, or
-  // for some clk edges more
-  task automatic core_reset(input bit keep_offering, input bit junk, input int extra_cycles = 0);
+  // for some clk edges more. It falls at a random point of a clk cycle, or
+  // the given part of an s_axi_aclk cycle after the call.
+  task automatic core_reset(input bit keep_offering, input bit junk, input int extra_cycles = 0,
+                            input real fall_phase = -1.0);
     int aclk_start;
-    #(clk_period * (0.1 + 0.8 * real'(random_range(0, 99)) / 100.0));
+    if (fall_phase < 0.0) begin
+      #(clk_period * (0.1 + 0.8 * real'(random_range(0, 99)) / 100.0));
+    end else begin
+      #(aclk_period * fall_phase);
+    end
     offer_in_reset = keep_offering;
     junk_retires = junk;
     if (keep_offering) begin
@@ -1016,6 +1023,65 @@
     expect_hold_limit = data;
   endtask
 
+  // The register bus sees rst_n through two flops, so an access offered at
+  // the first or second s_axi_aclk edge at which rst_n is low is taken at the
+  // next edge. The clk side carries it out once the reset has ended, so a
+  // read returns the value from after the reset and a write takes effect.
+  task automatic access_at_core_reset_edge(int offer_edge, real fall_phase, bit read);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    logic [7:0] value;
+    string what;
+    what = $sformatf("%s offered at edge %0d of a core reset that falls %0.2f of a cycle after an edge",
+                     either(read, "read", "write"), offer_edge, fall_phase);
+    value = 8'(random_range(8'hC0, 8'hFE));
+    if (read) begin
+      write_register(REG_HOLD_LIMIT, 32'(value));
+    end
+
+    // The four-phase handshake of the last access ends after its response,
+    // so the bus rests for an access time first. Edge 0 is the last at
+    // which rst_n is high.
+    repeat (access_cycles) begin
+      @(posedge s_axi_aclk);
+    end
+    taken_reset_edge = NONE;
+    fork
+      core_reset(0, 0, 0, fall_phase);
+      begin
+        repeat (offer_edge - 1) begin
+          @(posedge s_axi_aclk);
+        end
+        if (read) begin
+          bus_read(REG_HOLD_LIMIT, 0, data, response, done);
+        end else begin
+          bus_write(REG_HOLD_LIMIT, 32'(value), 4'hF, 0, response, done);
+        end
+      end
+    join
+
+    // check the edge of the take and the answer
+    if (taken_reset_edge == 0) begin
+      fail($sformatf("%s taken after the reset, expected at edge %0d", what, offer_edge + 1));
+    end else if (taken_reset_edge != offer_edge + 1) begin
+      fail($sformatf("%s taken at edge %0d, expected at edge %0d", what, taken_reset_edge, offer_edge + 1));
+    end
+    if (!done || response !== OKAY) begin
+      fail($sformatf("%s: done %b, response %0d", what, done, response));
+    end
+    if (read && done && data !== 32'hFF) begin
+      fail($sformatf("%s returned %08h, expected the value after the reset, %08h", what, data, 32'hFF));
+    end
+
+    // read it back once the core is ready
+    wait_core_ready();
+    expect_hold_limit = read ? 32'hFF : 32'(value);
+    check_register(REG_HOLD_LIMIT, expect_hold_limit, {"HOLD_LIMIT after a ", what});
+    stamp_plan.push_back({12'(random_word()), 12'(random_word()), 4'hF});
+    drain();
+  endtask
+
   // One retire wakes a quad in every bank, with 80 other slots live, and the
   // core reset falls the given number of edges after its transfer. No
   // release may follow the reset, and the location must be ready once the
@@ -1134,6 +1200,19 @@
       drain();
     end
     report_progress("core resets across register accesses done");
+
+    // offer accesses at the first two edges of a core reset, at four points of its fall
+    for (int phase = 0; phase < 4; phase++) begin
+      real fall_phase;
+      fall_phase = 0.15 + 0.25 * phase;
+      access_at_core_reset_edge(1, fall_phase, 0);
+      access_at_core_reset_edge(2, fall_phase, 0);
+      access_at_core_reset_edge(1 + phase % 2, fall_phase, 1);
+      report_progress($sformatf("accesses at the first edges of a core reset falling %0.2f of a cycle after an edge",
+                                fall_phase));
+    end
+    write_register(REG_HOLD_LIMIT, 32'hFF);
+    report_progress("accesses at the first edges of a core reset done");
 
     // at each edge of a retire's path to its releases, at two reset lengths
     for (int extra_cycles = 0; extra_cycles < 2; extra_cycles++) begin
