@@ -49,6 +49,14 @@
     end
   end
 
+  // The register bus reset clears both response valids as it falls, which
+  // may be after the falling edge that captured them, so take them again.
+  always @(negedge s_axi_aresetn) begin
+    #0.001;
+    seen_bvalid = s_axi_bvalid;
+    seen_rvalid = s_axi_rvalid;
+  end
+
   // No access may be taken from the fourth s_axi_aclk edge at which rst_n is
   // low, while s_axi_aresetn is low, or at the first three edges after
   // either reset rises. The register bus sees rst_n through two flops, so an
@@ -78,11 +86,16 @@
       read_pending = 0;
       bvalid_waiting = 0;
       rvalid_waiting = 0;
-      if (bus_low_edges > (bus_judged ? RESET_GRACE : POWER_UP_GRACE)) begin
+
+      // judge the valids from the first edge of every reset after the first
+      if (bus_judged || bus_low_edges > POWER_UP_GRACE) begin
         bus_judged = 1;
         if (seen_bvalid === 1'b1 || seen_rvalid === 1'b1) begin
-          fail("s_axi_bvalid or s_axi_rvalid high while s_axi_aresetn is low");
+          fail($sformatf("%s high at edge %0d of a register bus reset",
+                         either(seen_bvalid === 1'b1, "s_axi_bvalid", "s_axi_rvalid"), bus_low_edges));
         end
+      end
+      if (bus_judged && bus_low_edges > RESET_GRACE) begin
         if ((s_axi_awvalid && seen_awready === 1'b1) || (s_axi_arvalid && seen_arready === 1'b1)) begin
           fail("register access taken while s_axi_aresetn is low");
         end
@@ -172,6 +185,9 @@
 
   localparam int BUS_TIMEOUT = 1000;
 
+  // keeps BREADY and RREADY low, so that a response waits until a bus reset
+  bit response_held;
+
   task automatic bus_idle();
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
@@ -201,7 +217,7 @@
     s_axi_wstrb = strobe;
     s_axi_awvalid = style != 2;
     s_axi_wvalid = style != 1;
-    s_axi_bready = style != 3;
+    s_axi_bready = style != 3 && !response_held;
     address_taken = 0;
     data_taken = 0;
     wait_edges = 0;
@@ -253,7 +269,7 @@
         return;
       end
       @(negedge s_axi_aclk);
-      if (style == 3) begin
+      if (style == 3 && !response_held) begin
         s_axi_bready = chance(40);
       end
     end
@@ -272,7 +288,7 @@
     @(negedge s_axi_aclk);
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
-    s_axi_rready = !slow;
+    s_axi_rready = !slow && !response_held;
     wait_edges = 0;
     forever begin
       @(posedge s_axi_aclk);
@@ -314,7 +330,7 @@
         return;
       end
       @(negedge s_axi_aclk);
-      if (slow) begin
+      if (slow && !response_held) begin
         s_axi_rready = chance(40);
       end
     end

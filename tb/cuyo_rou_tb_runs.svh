@@ -20,6 +20,7 @@
     core_low_aclk_edges = 0;
     core_high_aclk_edges = 0;
     taken_reset_edge = 0;
+    response_held = 0;
     write_pending = 0;
     read_pending = 0;
     bvalid_waiting = 0;
@@ -161,11 +162,16 @@
     offer_in_reset = 0;
   endtask
 
-  // s_axi_aresetn low for its minimum: 8 s_axi_aclk edges and 16 clk edges
-  task automatic bus_reset();
+  // s_axi_aresetn low for its minimum: 8 s_axi_aclk edges and 16 clk edges.
+  // It falls at a random or the given part of an s_axi_aclk cycle after the call.
+  task automatic bus_reset(input real fall_phase = -1.0);
     int clk_start;
     int aclk_start;
-    #(aclk_period * (0.1 + 0.8 * real'(random_range(0, 99)) / 100.0));
+    if (fall_phase < 0.0) begin
+      #(aclk_period * (0.1 + 0.8 * real'(random_range(0, 99)) / 100.0));
+    end else begin
+      #(aclk_period * fall_phase);
+    end
     s_axi_aresetn = 1'b0;
     clk_start = clk_edges;
     aclk_start = aclk_edges;
@@ -1286,6 +1292,49 @@
     expect_hold_limit = data;
   endtask
 
+  // A response that waits for its ready when s_axi_aresetn falls must be
+  // withdrawn from the first edge of the reset. The access was carried out.
+  task automatic bus_reset_under_response(bit read, real fall_phase);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    logic [7:0] value;
+    value = 8'(random_range(8'hC0, 8'hFE));
+    if (read) begin
+      write_register(REG_HOLD_LIMIT, 32'(value));
+    end
+    response_held = 1;
+    fork
+      begin
+        if (read) begin
+          bus_read(REG_HOLD_LIMIT, 0, data, response, done);
+        end else begin
+          bus_write(REG_HOLD_LIMIT, 32'(value), 4'hF, 0, response, done);
+        end
+      end
+
+      // hold the response for three edges, then reset
+      begin
+        int held_edges;
+        held_edges = 0;
+        while (held_edges < 3) begin
+          @(posedge s_axi_aclk);
+          if ((read ? seen_rvalid : seen_bvalid) === 1'b1) begin
+            held_edges++;
+          end
+        end
+        bus_reset(fall_phase);
+      end
+    join
+    response_held = 0;
+    if (done) begin
+      fail($sformatf("%s with its ready held low was answered", either(read, "read", "write")));
+    end
+    check_register(REG_HOLD_LIMIT, 32'(value), $sformatf("HOLD_LIMIT after a bus reset under a %s response",
+                                                         either(read, "read", "write")));
+    expect_hold_limit = 32'(value);
+  endtask
+
   task automatic run_bus_reset();
     power_up(0);
     shade_min = 0;
@@ -1303,6 +1352,16 @@
       wait_cycles(10);
     end
     report_progress("register bus resets done");
+
+    // hold a response as the reset falls, at four points of an s_axi_aclk cycle
+    for (int phase = 0; phase < 4; phase++) begin
+      bus_reset_under_response(0, 0.1 + 0.25 * phase);
+      bus_reset_under_response(1, 0.1 + 0.25 * phase);
+      report_progress($sformatf("register bus resets under a held response, falling %0.2f of a cycle after an edge",
+                                0.1 + 0.25 * phase));
+    end
+    write_register(REG_HOLD_LIMIT, 32'hFF);
+    report_progress("register bus resets under a held response done");
 
     // both resets together, in traffic and during a write
     for (int trial = 0; trial < 3; trial++) begin

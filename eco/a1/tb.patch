@@ -120,10 +120,10 @@ index b190cf3..d0f9b38 100644
  
  endmodule
 diff --git a/tb/cuyo_rou_tb_bus.svh b/tb/cuyo_rou_tb_bus.svh
-index ab1d5dd..fb73b42 100644
+index fe6635c..ea6a404 100644
 --- a/tb/cuyo_rou_tb_bus.svh
 +++ b/tb/cuyo_rou_tb_bus.svh
-@@ -405,7 +405,13 @@
+@@ -421,7 +421,13 @@
    function automatic void apply_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
      logic [31:0] value;
      case ({address[11:2], 2'b00})
@@ -138,7 +138,7 @@ index ab1d5dd..fb73b42 100644
        REG_HASH_KEY: begin
          expect_hash_key = merge(expect_hash_key, data, strobe) & 32'h7FF;
          if (live_count == 0) begin
-@@ -421,7 +427,10 @@
+@@ -437,7 +443,10 @@
          stall_exact = 1;
        end
        REG_ERROR_COUNT: expect_error_count = 0;
@@ -150,7 +150,7 @@ index ab1d5dd..fb73b42 100644
        default: ;
      endcase
    endfunction
-@@ -445,7 +454,15 @@
+@@ -461,7 +470,15 @@
                                  input logic [3:0] strobe = 4'hF, input int style = 0);
      logic [1:0] response;
      bit done;
@@ -167,10 +167,10 @@ index ab1d5dd..fb73b42 100644
        fail($sformatf("write of %03h lost", address));
        return;
 diff --git a/tb/cuyo_rou_tb_runs.svh b/tb/cuyo_rou_tb_runs.svh
-index 34c135f..8cab3e2 100644
+index 31fc3c2..1202442 100644
 --- a/tb/cuyo_rou_tb_runs.svh
 +++ b/tb/cuyo_rou_tb_runs.svh
-@@ -50,6 +50,7 @@
+@@ -51,6 +51,7 @@
      hold_limit = 255;
      holds_predicted = 0;
      stall_exact = 1;
@@ -178,7 +178,7 @@ index 34c135f..8cab3e2 100644
      bus_garbage = 0;
      total_stamps = 0;
      total_tickets = 0;
-@@ -838,7 +839,9 @@
+@@ -844,7 +845,9 @@
      check_register(REG_HOLD_LIMIT, 32'hFE, "HOLD_LIMIT");
      write_register(REG_HOLD_LIMIT, 32'hFF);
      write_register(REG_CTRL, 32'hFFFF_FFFF);
@@ -189,7 +189,7 @@ index 34c135f..8cab3e2 100644
  
      // every handshake order, with slow response ready
      for (int style = 0; style < 4; style++) begin
-@@ -1949,6 +1952,7 @@
+@@ -2008,6 +2011,7 @@
        "slots": run_slots();
        "free_pick": run_free_pick();
        "waiters": run_waiters();
