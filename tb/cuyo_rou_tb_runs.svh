@@ -956,6 +956,8 @@
 
     key_against_first_stamp();
     check_quiet_registers();
+    key_against_stamp_in_flight();
+    check_quiet_registers();
 
     // register reads beside traffic
     set_hot(6);
@@ -1975,6 +1977,154 @@
     write_register(REG_HASH_KEY, 32'h0);
     drain();
     report_progress("hash key against the first stamp done");
+  endtask
+
+  // A lone stamp A is offered from three clk edges before a hash key
+  // write's handshake to six after it, so that the write reaches the clk side
+  // while A is on its way to the tracker. Stamp B at the same location, with
+  // the same quads, follows once the write has been answered. The key may
+  // change before A or after A has retired, so B either waits for A or is
+  // held off until A retires.
+  task automatic key_against_stamp_in_flight();
+    logic [23:0] location;
+    int handshake_aclk;
+    realtime start_time;
+    int lowest;
+    int highest;
+    retire_enable = 0;
+    offer_gap_percent = 0;
+    location = fresh_location();
+
+    // time a write's handshake on a bus that has rested for an access time
+    repeat (access_cycles + 1) begin
+      @(posedge s_axi_aclk);
+    end
+    start_time = $realtime;
+    fork
+      write_register(REG_HASH_KEY, expect_hash_key);
+      begin
+        @(posedge write_pending);
+        handshake_aclk = int'(($realtime - start_time) / aclk_period);
+      end
+    join
+
+    lowest = 1 << 30;
+    highest = -(1 << 30);
+    for (int offset = -3; offset <= 6; offset++) begin
+      logic [31:0] key;
+      logic [31:0] status;
+      logic [3:0] mask;
+      int first;
+      int handshake_edge;
+      int offer_edge;
+      int retire_edge;
+      int quad;
+      int start;
+      string outcome;
+      retire_enable = 0;
+      first = stamp_count;
+      mask = 4'(random_range(1, 15));
+      quad = 0;
+      while (!mask[quad]) begin
+        quad++;
+      end
+      key = 32'(11'(random_word()));
+      if (key == expect_hash_key) begin
+        key ^= 32'h400;
+      end
+
+      // start the write at the next s_axi_aclk edge, and offer A by its expected handshake
+      @(posedge s_axi_aclk);
+      fork
+        begin
+          @(posedge s_axi_aclk);
+          write_register(REG_HASH_KEY, key);
+        end
+        begin
+          @(posedge write_pending);
+          handshake_edge = clk_edges + 1;
+        end
+        begin
+          realtime handshake_time;
+          int target;
+          handshake_time = $realtime + (handshake_aclk + 1) * aclk_period;
+          tick();
+          target = clk_edges + int'($ceil((handshake_time - ($realtime - clk_period / 4.0)) / clk_period)) + offset;
+          while (clk_edges < target - 1) begin
+            tick();
+          end
+          offer_edge = clk_edges + 1;
+          stamp_plan.push_back({location, mask});
+        end
+      join
+      start = clk_edges;
+      while (stamp_count == first || ticket_order.size() > 0) begin
+        tick();
+        if (clk_edges - start > 200) begin
+          fail($sformatf("key write at offset %0d: stamp A not taken and ticketed", offset));
+          return;
+        end
+      end
+      lowest = offer_edge - handshake_edge < lowest ? offer_edge - handshake_edge : lowest;
+      highest = offer_edge - handshake_edge > highest ? offer_edge - handshake_edge : highest;
+
+      // send B as soon as raster_ready allows
+      stamp_plan.push_back({location, mask});
+      start = clk_edges;
+      while (stamp_count == first + 1 && clk_edges - start < 40) begin
+        tick();
+      end
+      if (stamp_count == first + 1) begin
+        read_register(REG_STATUS, status);
+        if (!status[2]) begin
+          fail($sformatf("key write at offset %0d: stamp B held off with STATUS %08h, no key pending",
+                         offset, status));
+        end
+        retire_one(first);
+        retire_edge = last_retire_edge[quad][stamp_index[first]];
+        while (stamp_count == first + 1) begin
+          tick();
+          if (clk_edges - start > 400) begin
+            fail($sformatf("key write at offset %0d: stamp B not taken after stamp A retired", offset));
+            return;
+          end
+        end
+        outcome = $sformatf("B held off until A retired at edge %0d", retire_edge);
+      end else begin
+        while (ticket_order.size() > 0) begin
+          tick();
+        end
+        outcome = "B waited for A";
+        if ((stamp_ready[first + 1] & mask) != 0) begin
+          fail($sformatf("key write at offset %0d: stamp B ticket ready %b at the location of stamp A (mask %b), which has not retired",
+                         offset, stamp_ready[first + 1], mask));
+          outcome = "B ran ahead of A";
+        end
+        retire_one(first);
+        retire_edge = last_retire_edge[quad][stamp_index[first]];
+        start = clk_edges;
+        while (stamp_state[first + 1] == WAITING && clk_edges - start < 40) begin
+          tick();
+        end
+        if (stamp_release_edge[first + 1] != NONE && stamp_release_edge[first + 1] <= retire_edge) begin
+          fail($sformatf("key write at offset %0d: stamp B released at edge %0d, before stamp A retired at edge %0d",
+                         offset, stamp_release_edge[first + 1], retire_edge));
+        end
+      end
+      $display("[%0t] %s: key write handshake at edge %0d, stamp A offered at %0d and taken at %0d, %s",
+               $time, test_name, handshake_edge, offer_edge - handshake_edge,
+               stamp_edge[first] - handshake_edge, outcome);
+      retire_one(first + 1);
+      drain();
+    end
+    if (lowest > -3 || highest < 6) begin
+      fail($sformatf("bench: stamp A offered from %0d to %0d edges after the key write's handshake, expected -3 to 6",
+                     lowest, highest));
+    end
+    retire_enable = 1;
+    write_register(REG_HASH_KEY, 32'h0);
+    drain();
+    report_progress("hash key against a stamp in flight done");
   endtask
 
   // ---------------------------------------------------------------------

@@ -167,7 +167,7 @@ index fe6635c..ea6a404 100644
        fail($sformatf("write of %03h lost", address));
        return;
 diff --git a/tb/cuyo_rou_tb_runs.svh b/tb/cuyo_rou_tb_runs.svh
-index 31fc3c2..1202442 100644
+index 17deefa..cab541a 100644
 --- a/tb/cuyo_rou_tb_runs.svh
 +++ b/tb/cuyo_rou_tb_runs.svh
 @@ -51,6 +51,7 @@
@@ -189,7 +189,7 @@ index 31fc3c2..1202442 100644
  
      // every handshake order, with slow response ready
      for (int style = 0; style < 4; style++) begin
-@@ -2008,6 +2011,7 @@
+@@ -2158,6 +2161,7 @@
        "slots": run_slots();
        "free_pick": run_free_pick();
        "waiters": run_waiters();
