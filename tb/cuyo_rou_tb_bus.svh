@@ -3,8 +3,11 @@
   // register bus state
   int          aclk_edges;
   int          bus_low_edges;
+  int          bus_high_edges;
   bit          bus_judged;
-  realtime     bus_rise_time;
+  int          core_low_aclk_edges;
+  int          core_high_aclk_edges;
+  int          taken_reset_edge;
   bit          write_pending;
   bit          read_pending;
   bit          bvalid_waiting;
@@ -46,38 +49,60 @@
     end
   end
 
-  // no access may be taken while either reset is low or within three cycles after it rises
+  // The register bus reset clears both response valids as it falls, which
+  // may be after the falling edge that captured them, so take them again.
+  always @(negedge s_axi_aresetn) begin
+    #0.001;
+    seen_bvalid = s_axi_bvalid;
+    seen_rvalid = s_axi_rvalid;
+  end
+
+  // No access may be taken from the fourth s_axi_aclk edge at which rst_n is
+  // low, while s_axi_aresetn is low, or at the first three edges after
+  // either reset rises. The register bus sees rst_n through two flops, so an
+  // access offered at the first or second low edge is still taken.
   function automatic bit bus_quiet();
-    realtime now;
-    now = $realtime;
-    if (!rst_n && now >= core_fall_time + RESET_GRACE * aclk_period) begin
-      return 1;
+    if (!rst_n) begin
+      return core_low_aclk_edges > CORE_RESET_TAKE_ACLK;
     end
-    if (rst_n && now < core_rise_time + BUS_QUIET_ACLK * aclk_period) begin
-      return 1;
-    end
-    return now < bus_rise_time + BUS_QUIET_ACLK * aclk_period;
+    return core_high_aclk_edges <= BUS_QUIET_ACLK || bus_high_edges <= BUS_QUIET_ACLK;
   endfunction
 
   always @(posedge s_axi_aclk) begin
     aclk_edges++;
+
+    // count the edges of the core reset as the register bus samples it
+    if (rst_n) begin
+      core_high_aclk_edges++;
+    end else begin
+      core_low_aclk_edges = core_high_aclk_edges > 0 ? 1 : core_low_aclk_edges + 1;
+      core_high_aclk_edges = 0;
+    end
+
     if (!s_axi_aresetn) begin
       bus_low_edges++;
+      bus_high_edges = 0;
       write_pending = 0;
       read_pending = 0;
       bvalid_waiting = 0;
       rvalid_waiting = 0;
-      if (bus_low_edges > (bus_judged ? RESET_GRACE : POWER_UP_GRACE)) begin
+
+      // judge the valids from the first edge of every reset after the first
+      if (bus_judged || bus_low_edges > POWER_UP_GRACE) begin
         bus_judged = 1;
         if (seen_bvalid === 1'b1 || seen_rvalid === 1'b1) begin
-          fail("s_axi_bvalid or s_axi_rvalid high while s_axi_aresetn is low");
+          fail($sformatf("%s high at edge %0d of a register bus reset",
+                         either(seen_bvalid === 1'b1, "s_axi_bvalid", "s_axi_rvalid"), bus_low_edges));
         end
+      end
+      if (bus_judged && bus_low_edges > RESET_GRACE) begin
         if ((s_axi_awvalid && seen_awready === 1'b1) || (s_axi_arvalid && seen_arready === 1'b1)) begin
           fail("register access taken while s_axi_aresetn is low");
         end
       end
     end else begin
       bus_low_edges = 0;
+      bus_high_edges++;
       if (bus_judged && core_judged) begin
         bus_edge();
       end
@@ -102,7 +127,12 @@
 
     // acceptance rules
     if ((aw_taken || w_taken || ar_taken) && bus_quiet()) begin
-      fail("register access taken during a reset or within three s_axi_aclk cycles after it");
+      fail($sformatf("register access taken %s", either(rst_n,
+           "within three s_axi_aclk cycles after a reset",
+           $sformatf("at edge %0d of a core reset", core_low_aclk_edges))));
+    end
+    if (aw_taken || ar_taken) begin
+      taken_reset_edge = rst_n ? 0 : core_low_aclk_edges;
     end
     if (aw_taken != w_taken) begin
       fail($sformatf("write address and data not taken together (address %b, data %b)", aw_taken, w_taken));
@@ -155,6 +185,9 @@
 
   localparam int BUS_TIMEOUT = 1000;
 
+  // keeps BREADY and RREADY low, so that a response waits until a bus reset
+  bit response_held;
+
   task automatic bus_idle();
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
@@ -184,7 +217,7 @@
     s_axi_wstrb = strobe;
     s_axi_awvalid = style != 2;
     s_axi_wvalid = style != 1;
-    s_axi_bready = style != 3;
+    s_axi_bready = style != 3 && !response_held;
     address_taken = 0;
     data_taken = 0;
     wait_edges = 0;
@@ -236,7 +269,7 @@
         return;
       end
       @(negedge s_axi_aclk);
-      if (style == 3) begin
+      if (style == 3 && !response_held) begin
         s_axi_bready = chance(40);
       end
     end
@@ -255,7 +288,7 @@
     @(negedge s_axi_aclk);
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
-    s_axi_rready = !slow;
+    s_axi_rready = !slow && !response_held;
     wait_edges = 0;
     forever begin
       @(posedge s_axi_aclk);
@@ -297,7 +330,7 @@
         return;
       end
       @(negedge s_axi_aclk);
-      if (slow) begin
+      if (slow && !response_held) begin
         s_axi_rready = chance(40);
       end
     end

@@ -16,9 +16,11 @@
     bus_low_edges = 0;
     core_judged = 0;
     bus_judged = 0;
-    core_fall_time = 0;
-    core_rise_time = 0;
-    bus_rise_time = 0;
+    bus_high_edges = 0;
+    core_low_aclk_edges = 0;
+    core_high_aclk_edges = 0;
+    taken_reset_edge = 0;
+    response_held = 0;
     write_pending = 0;
     read_pending = 0;
     bvalid_waiting = 0;
@@ -130,10 +132,16 @@
   // resets
 
   // rst_n low for its minimum, 16 clk edges and 4 s_axi_aclk edges, or
-  // for some clk edges more
-  task automatic core_reset(input bit keep_offering, input bit junk, input int extra_cycles = 0);
+  // for some clk edges more. It falls at a random point of a clk cycle, or
+  // the given part of an s_axi_aclk cycle after the call.
+  task automatic core_reset(input bit keep_offering, input bit junk, input int extra_cycles = 0,
+                            input real fall_phase = -1.0);
     int aclk_start;
-    #(clk_period * (0.1 + 0.8 * real'(random_range(0, 99)) / 100.0));
+    if (fall_phase < 0.0) begin
+      #(clk_period * (0.1 + 0.8 * real'(random_range(0, 99)) / 100.0));
+    end else begin
+      #(aclk_period * fall_phase);
+    end
     offer_in_reset = keep_offering;
     junk_retires = junk;
     if (keep_offering) begin
@@ -142,7 +150,6 @@
     raster_hold = 0;
     reset_stamp_mark = stamp_count;
     rst_n = 1'b0;
-    core_fall_time = $realtime;
     aclk_start = aclk_edges;
     repeat (CORE_RESET_CLK + extra_cycles) begin
       @(posedge clk);
@@ -152,15 +159,19 @@
     end
     #(clk_period * 0.3);
     rst_n = 1'b1;
-    core_rise_time = $realtime;
     offer_in_reset = 0;
   endtask
 
-  // s_axi_aresetn low for its minimum: 8 s_axi_aclk edges and 16 clk edges
-  task automatic bus_reset();
+  // s_axi_aresetn low for its minimum: 8 s_axi_aclk edges and 16 clk edges.
+  // It falls at a random or the given part of an s_axi_aclk cycle after the call.
+  task automatic bus_reset(input real fall_phase = -1.0);
     int clk_start;
     int aclk_start;
-    #(aclk_period * (0.1 + 0.8 * real'(random_range(0, 99)) / 100.0));
+    if (fall_phase < 0.0) begin
+      #(aclk_period * (0.1 + 0.8 * real'(random_range(0, 99)) / 100.0));
+    end else begin
+      #(aclk_period * fall_phase);
+    end
     s_axi_aresetn = 1'b0;
     clk_start = clk_edges;
     aclk_start = aclk_edges;
@@ -169,7 +180,6 @@
     end
     #(aclk_period * 0.3);
     s_axi_aresetn = 1'b1;
-    bus_rise_time = $realtime;
   endtask
 
   // both resets fall together and each rises after its own minimum
@@ -180,7 +190,6 @@
     stall_exact = 0;
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
-    core_fall_time = $realtime;
     clk_start = clk_edges;
     aclk_start = aclk_edges;
     fork
@@ -190,7 +199,6 @@
         end
         #(clk_period * 0.3);
         rst_n = 1'b1;
-        core_rise_time = $realtime;
       end
       begin
         while (aclk_edges - aclk_start < BUS_RESET_ACLK || clk_edges - clk_start < BUS_RESET_CLK) begin
@@ -198,7 +206,6 @@
         end
         #(aclk_period * 0.3);
         s_axi_aresetn = 1'b1;
-        bus_rise_time = $realtime;
       end
     join
   endtask
@@ -248,15 +255,12 @@
     end else begin
       rst_n = 1'b0;
       s_axi_aresetn = 1'b0;
-      core_fall_time = $realtime;
       while (clk_edges < CORE_RESET_CLK || aclk_edges < BUS_RESET_ACLK) begin
         @(posedge clk);
       end
       #(clk_period * 0.3);
       s_axi_aresetn = 1'b1;
-      bus_rise_time = $realtime;
       rst_n = 1'b1;
-      core_rise_time = $realtime;
     end
     check_register(REG_ID, ID_VALUE, "ID after reset");
     wait_core_ready();
@@ -952,6 +956,8 @@
 
     key_against_first_stamp();
     check_quiet_registers();
+    key_against_stamp_in_flight();
+    check_quiet_registers();
 
     // register reads beside traffic
     set_hot(6);
@@ -1023,6 +1029,65 @@
       fail($sformatf("HOLD_LIMIT %08h after a core reset", data));
     end
     expect_hold_limit = data;
+  endtask
+
+  // The register bus sees rst_n through two flops, so an access offered at
+  // the first or second s_axi_aclk edge at which rst_n is low is taken at the
+  // next edge. The clk side carries it out once the reset has ended, so a
+  // read returns the value from after the reset and a write takes effect.
+  task automatic access_at_core_reset_edge(int offer_edge, real fall_phase, bit read);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    logic [7:0] value;
+    string what;
+    what = $sformatf("%s offered at edge %0d of a core reset that falls %0.2f of a cycle after an edge",
+                     either(read, "read", "write"), offer_edge, fall_phase);
+    value = 8'(random_range(8'hC0, 8'hFE));
+    if (read) begin
+      write_register(REG_HOLD_LIMIT, 32'(value));
+    end
+
+    // The four-phase handshake of the last access ends after its response,
+    // so the bus rests for an access time first. Edge 0 is the last at
+    // which rst_n is high.
+    repeat (access_cycles) begin
+      @(posedge s_axi_aclk);
+    end
+    taken_reset_edge = NONE;
+    fork
+      core_reset(0, 0, 0, fall_phase);
+      begin
+        repeat (offer_edge - 1) begin
+          @(posedge s_axi_aclk);
+        end
+        if (read) begin
+          bus_read(REG_HOLD_LIMIT, 0, data, response, done);
+        end else begin
+          bus_write(REG_HOLD_LIMIT, 32'(value), 4'hF, 0, response, done);
+        end
+      end
+    join
+
+    // check the edge of the take and the answer
+    if (taken_reset_edge == 0) begin
+      fail($sformatf("%s taken after the reset, expected at edge %0d", what, offer_edge + 1));
+    end else if (taken_reset_edge != offer_edge + 1) begin
+      fail($sformatf("%s taken at edge %0d, expected at edge %0d", what, taken_reset_edge, offer_edge + 1));
+    end
+    if (!done || response !== OKAY) begin
+      fail($sformatf("%s: done %b, response %0d", what, done, response));
+    end
+    if (read && done && data !== 32'hFF) begin
+      fail($sformatf("%s returned %08h, expected the value after the reset, %08h", what, data, 32'hFF));
+    end
+
+    // read it back once the core is ready
+    wait_core_ready();
+    expect_hold_limit = read ? 32'hFF : 32'(value);
+    check_register(REG_HOLD_LIMIT, expect_hold_limit, {"HOLD_LIMIT after a ", what});
+    stamp_plan.push_back({12'(random_word()), 12'(random_word()), 4'hF});
+    drain();
   endtask
 
   // One retire wakes a quad in every bank, with 80 other slots live, and the
@@ -1144,6 +1209,19 @@
     end
     report_progress("core resets across register accesses done");
 
+    // offer accesses at the first two edges of a core reset, at four points of its fall
+    for (int phase = 0; phase < 4; phase++) begin
+      real fall_phase;
+      fall_phase = 0.15 + 0.25 * phase;
+      access_at_core_reset_edge(1, fall_phase, 0);
+      access_at_core_reset_edge(2, fall_phase, 0);
+      access_at_core_reset_edge(1 + phase % 2, fall_phase, 1);
+      report_progress($sformatf("accesses at the first edges of a core reset falling %0.2f of a cycle after an edge",
+                                fall_phase));
+    end
+    write_register(REG_HOLD_LIMIT, 32'hFF);
+    report_progress("accesses at the first edges of a core reset done");
+
     // at each edge of a retire's path to its releases, at two reset lengths
     for (int extra_cycles = 0; extra_cycles < 2; extra_cycles++) begin
       for (int offset = 0; offset < 14; offset++) begin
@@ -1216,6 +1294,49 @@
     expect_hold_limit = data;
   endtask
 
+  // A response that waits for its ready when s_axi_aresetn falls must be
+  // withdrawn from the first edge of the reset. The access was carried out.
+  task automatic bus_reset_under_response(bit read, real fall_phase);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    logic [7:0] value;
+    value = 8'(random_range(8'hC0, 8'hFE));
+    if (read) begin
+      write_register(REG_HOLD_LIMIT, 32'(value));
+    end
+    response_held = 1;
+    fork
+      begin
+        if (read) begin
+          bus_read(REG_HOLD_LIMIT, 0, data, response, done);
+        end else begin
+          bus_write(REG_HOLD_LIMIT, 32'(value), 4'hF, 0, response, done);
+        end
+      end
+
+      // hold the response for three edges, then reset
+      begin
+        int held_edges;
+        held_edges = 0;
+        while (held_edges < 3) begin
+          @(posedge s_axi_aclk);
+          if ((read ? seen_rvalid : seen_bvalid) === 1'b1) begin
+            held_edges++;
+          end
+        end
+        bus_reset(fall_phase);
+      end
+    join
+    response_held = 0;
+    if (done) begin
+      fail($sformatf("%s with its ready held low was answered", either(read, "read", "write")));
+    end
+    check_register(REG_HOLD_LIMIT, 32'(value), $sformatf("HOLD_LIMIT after a bus reset under a %s response",
+                                                         either(read, "read", "write")));
+    expect_hold_limit = 32'(value);
+  endtask
+
   task automatic run_bus_reset();
     power_up(0);
     shade_min = 0;
@@ -1233,6 +1354,16 @@
       wait_cycles(10);
     end
     report_progress("register bus resets done");
+
+    // hold a response as the reset falls, at four points of an s_axi_aclk cycle
+    for (int phase = 0; phase < 4; phase++) begin
+      bus_reset_under_response(0, 0.1 + 0.25 * phase);
+      bus_reset_under_response(1, 0.1 + 0.25 * phase);
+      report_progress($sformatf("register bus resets under a held response, falling %0.2f of a cycle after an edge",
+                                0.1 + 0.25 * phase));
+    end
+    write_register(REG_HOLD_LIMIT, 32'hFF);
+    report_progress("register bus resets under a held response done");
 
     // both resets together, in traffic and during a write
     for (int trial = 0; trial < 3; trial++) begin
@@ -1846,6 +1977,154 @@
     write_register(REG_HASH_KEY, 32'h0);
     drain();
     report_progress("hash key against the first stamp done");
+  endtask
+
+  // A lone stamp A is offered from three clk edges before a hash key
+  // write's handshake to six after it, so that the write reaches the clk side
+  // while A is on its way to the tracker. Stamp B at the same location, with
+  // the same quads, follows once the write has been answered. The key may
+  // change before A or after A has retired, so B either waits for A or is
+  // held off until A retires.
+  task automatic key_against_stamp_in_flight();
+    logic [23:0] location;
+    int handshake_aclk;
+    realtime start_time;
+    int lowest;
+    int highest;
+    retire_enable = 0;
+    offer_gap_percent = 0;
+    location = fresh_location();
+
+    // time a write's handshake on a bus that has rested for an access time
+    repeat (access_cycles + 1) begin
+      @(posedge s_axi_aclk);
+    end
+    start_time = $realtime;
+    fork
+      write_register(REG_HASH_KEY, expect_hash_key);
+      begin
+        @(posedge write_pending);
+        handshake_aclk = int'(($realtime - start_time) / aclk_period);
+      end
+    join
+
+    lowest = 1 << 30;
+    highest = -(1 << 30);
+    for (int offset = -3; offset <= 6; offset++) begin
+      logic [31:0] key;
+      logic [31:0] status;
+      logic [3:0] mask;
+      int first;
+      int handshake_edge;
+      int offer_edge;
+      int retire_edge;
+      int quad;
+      int start;
+      string outcome;
+      retire_enable = 0;
+      first = stamp_count;
+      mask = 4'(random_range(1, 15));
+      quad = 0;
+      while (!mask[quad]) begin
+        quad++;
+      end
+      key = 32'(11'(random_word()));
+      if (key == expect_hash_key) begin
+        key ^= 32'h400;
+      end
+
+      // start the write at the next s_axi_aclk edge, and offer A by its expected handshake
+      @(posedge s_axi_aclk);
+      fork
+        begin
+          @(posedge s_axi_aclk);
+          write_register(REG_HASH_KEY, key);
+        end
+        begin
+          @(posedge write_pending);
+          handshake_edge = clk_edges + 1;
+        end
+        begin
+          realtime handshake_time;
+          int target;
+          handshake_time = $realtime + (handshake_aclk + 1) * aclk_period;
+          tick();
+          target = clk_edges + int'($ceil((handshake_time - ($realtime - clk_period / 4.0)) / clk_period)) + offset;
+          while (clk_edges < target - 1) begin
+            tick();
+          end
+          offer_edge = clk_edges + 1;
+          stamp_plan.push_back({location, mask});
+        end
+      join
+      start = clk_edges;
+      while (stamp_count == first || ticket_order.size() > 0) begin
+        tick();
+        if (clk_edges - start > 200) begin
+          fail($sformatf("key write at offset %0d: stamp A not taken and ticketed", offset));
+          return;
+        end
+      end
+      lowest = offer_edge - handshake_edge < lowest ? offer_edge - handshake_edge : lowest;
+      highest = offer_edge - handshake_edge > highest ? offer_edge - handshake_edge : highest;
+
+      // send B as soon as raster_ready allows
+      stamp_plan.push_back({location, mask});
+      start = clk_edges;
+      while (stamp_count == first + 1 && clk_edges - start < 40) begin
+        tick();
+      end
+      if (stamp_count == first + 1) begin
+        read_register(REG_STATUS, status);
+        if (!status[2]) begin
+          fail($sformatf("key write at offset %0d: stamp B held off with STATUS %08h, no key pending",
+                         offset, status));
+        end
+        retire_one(first);
+        retire_edge = last_retire_edge[quad][stamp_index[first]];
+        while (stamp_count == first + 1) begin
+          tick();
+          if (clk_edges - start > 400) begin
+            fail($sformatf("key write at offset %0d: stamp B not taken after stamp A retired", offset));
+            return;
+          end
+        end
+        outcome = $sformatf("B held off until A retired at edge %0d", retire_edge);
+      end else begin
+        while (ticket_order.size() > 0) begin
+          tick();
+        end
+        outcome = "B waited for A";
+        if ((stamp_ready[first + 1] & mask) != 0) begin
+          fail($sformatf("key write at offset %0d: stamp B ticket ready %b at the location of stamp A (mask %b), which has not retired",
+                         offset, stamp_ready[first + 1], mask));
+          outcome = "B ran ahead of A";
+        end
+        retire_one(first);
+        retire_edge = last_retire_edge[quad][stamp_index[first]];
+        start = clk_edges;
+        while (stamp_state[first + 1] == WAITING && clk_edges - start < 40) begin
+          tick();
+        end
+        if (stamp_release_edge[first + 1] != NONE && stamp_release_edge[first + 1] <= retire_edge) begin
+          fail($sformatf("key write at offset %0d: stamp B released at edge %0d, before stamp A retired at edge %0d",
+                         offset, stamp_release_edge[first + 1], retire_edge));
+        end
+      end
+      $display("[%0t] %s: key write handshake at edge %0d, stamp A offered at %0d and taken at %0d, %s",
+               $time, test_name, handshake_edge, offer_edge - handshake_edge,
+               stamp_edge[first] - handshake_edge, outcome);
+      retire_one(first + 1);
+      drain();
+    end
+    if (lowest > -3 || highest < 6) begin
+      fail($sformatf("bench: stamp A offered from %0d to %0d edges after the key write's handshake, expected -3 to 6",
+                     lowest, highest));
+    end
+    retire_enable = 1;
+    write_register(REG_HASH_KEY, 32'h0);
+    drain();
+    report_progress("hash key against a stamp in flight done");
   endtask
 
   // ---------------------------------------------------------------------
