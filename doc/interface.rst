@@ -458,11 +458,15 @@ Counted from the first ``s_axi_aclk`` edge at which ``rst_n`` is sampled low
 edge 4 on, until the fourth ``s_axi_aclk`` edge at which ``rst_n`` is sampled
 high again. An access taken at edge 3 or before is answered as any access in
 flight (see `Core reset in mid-traffic`_): if the ``clk`` side had not carried
-it out before the reset, it is carried out and answered after the reset. The
-register bus accepts nothing while ``s_axi_aresetn`` is low or for three
-``s_axi_aclk`` cycles after it rises, and ``s_axi_bvalid`` and
-``s_axi_rvalid`` fall as ``s_axi_aresetn`` asserts, so both are low at every
-edge at which it is sampled low.
+it out before the reset, it is carried out and answered after the reset.
+
+The register bus readies are registers, so a ready raised before
+``s_axi_aresetn`` falls can still be high at the first edge at which it is
+sampled low. A master that keeps to AXI drives its valids low during the
+reset, so no access is taken then. From the second such edge the readies are
+low, and no access is taken until three ``s_axi_aclk`` cycles after the reset
+rises. ``s_axi_bvalid`` and ``s_axi_rvalid`` fall as ``s_axi_aresetn``
+asserts, so both are low at every edge at which it is sampled low.
 
 Table clear
 ~~~~~~~~~~~
