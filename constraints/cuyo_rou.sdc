@@ -139,11 +139,17 @@ if {$mode ne "func"} {
   set_input_delay {*}$bus -min 0 [get_ports s_axi_aresetn]
 } else {
   # Otherwise rst_n and s_axi_aresetn clear the two-flop reset synchronizers,
-  # rst_n enters the register bus side's own synchronizer, and s_axi_aresetn
-  # gates the two response valids. None of these has a port budget, so their
-  # delay is bounded by the core period, and hold does not apply.
+  # and rst_n enters the register bus side's own synchronizer. None of these
+  # has a port budget, so their delay is bounded by the core period, and hold
+  # does not apply.
   set_max_delay -ignore_clock_latency -from $async_resets $core_period
   set_false_path -hold -from $async_resets
+
+  # s_axi_aresetn also gates the two response valids, which the master
+  # samples on s_axi_aclk. That path gets the bus period less the 40% input
+  # budget of every other register bus input, and the outputs keep theirs.
+  set_max_delay -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+    -to [get_ports {s_axi_bvalid s_axi_rvalid}] [expr {$bus_period - $bus_max}]
 }
 
 # Register bus crossing
