@@ -55,10 +55,16 @@ Resets
        count
    * - ``s_axi_aresetn``
      - 8 ``s_axi_aclk`` cycles and 16 ``clk`` cycles
-     - asynchronous assertion, both clocks running while it is low
+     - asynchronous assertion, both clocks running while it is low, and the
+       register bus master's 40% input budget on its path to
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` (below)
 
 Both clocks must run during a reset, because the block's registers are reset
-synchronously behind the synchronizers. What each reset clears, and how
+synchronously behind the synchronizers. ``s_axi_aresetn`` also reaches
+``s_axi_bvalid`` and ``s_axi_rvalid`` through one gate, so that both are low
+at every edge at which the reset is sampled low. That path is timed as a
+register bus input to a register bus output: you get 40% of the
+``s_axi_aclk`` period before the reset pin and 40% after the valid pins. What each reset clears, and how
 either can be applied alone or in mid-traffic, is in Cuyo-ROU interface,
 Resets.
 
@@ -344,9 +350,10 @@ revision within 1.9 ps and 1.5 ps):
      - 98.8
      - 99.9
 
-The reset inputs are bounded by one core period without clock latency, which
-the model can't express, so time ``rst_n`` and ``s_axi_aresetn`` on the
-netlist.
+The reset inputs are bounded by one core period without clock latency, and
+the path from ``s_axi_aresetn`` to the response valids by the bus period less
+the input budget, which the model can't express, so time ``rst_n`` and
+``s_axi_aresetn`` on the netlist.
 
 Stepping A1
 -----------
