@@ -69,9 +69,30 @@ proc start_net {name} {
   return [[start_iterm $name] getNet]
 }
 
+# Follow a net back through the buffers that layout repair added
+# Repair names its buffers by its own prefixes, never as synthesis does.
+proc source_net {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {[string match _* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 # Check that a net of the start netlist is the one the patch expects
 proc expect_same_net {what args} {
-  set nets [lsort -unique [lmap name $args { [start_net $name] getName }]]
+  set nets [lsort -unique [lmap name $args { [source_net [start_net $name]] getName }]]
   if {[llength $nets] != 1} {
     error "a1: $what is not one net: $args give $nets"
   }
@@ -125,7 +146,9 @@ set load(read_2) [start_iterm _06675_/A1]
 # beside the gate of another function (spare:NAME). The next state lies far
 # from the register file, so the CTRL write enable and data reach it through
 # spare buffers by their drivers, which keep the slew at their A0 loads, and
-# ERROR_STOP goes back to the corner through a spare buffer by the flop.
+# ERROR_STOP goes back to the corner through a spare buffer by the flop. The
+# read data registers lie halfway down the centre channel, between the
+# spare groups, so bit 2's last gate stands beside its first, by the decode.
 set functions {
   id_bit_0        NOR2  {read_0_n word_0}                load:read_0    reads
   id_bit_1_n      NOR2  {read_1_term word_0}             id_bit_1_n     reads
@@ -133,7 +156,7 @@ set functions {
   ctrl_word_n     NAND2 {words_0_3 word_1_of_4}          ctrl_word_n    reads
   ctrl_bit_2      NOR2  {ctrl_word_n stop_far}           ctrl_bit_2     reads
   read_2_n        NOR2  {read_2 ctrl_bit_2}              read_2_n       reads
-  read_2_new      INV   {read_2_n}                       load:read_2    reads
+  read_2_new      INV   {read_2_n}                       load:read_2    spare:read_2_n
   stop            INV   {stop_far}                       stop           reads
   ingress_stop_n  NAND2 {stop error_seen}                ingress_stop_n reads
   ingress_enable  INV   {ingress_enable_n}               ingress_enable reads

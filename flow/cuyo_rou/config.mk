@@ -44,6 +44,9 @@ export WEST_STRIP = 8.0
 export HUB_WIDTH = 24.0
 export PARTITION_HALO = 1.0
 export NOTCH_PIN_SETBACK = 0.1
+
+# The register bus and scan pins keep the order of the released pin table
+export PIN_ORDER_TABLE = doc/pins/cuyo_rou.rst
 export TAP_DISTANCE = 25
 
 # Routing layers

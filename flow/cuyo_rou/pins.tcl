@@ -116,28 +116,82 @@ set_io_pin_constraint -region bottom:$centre_west-$centre_east -pin_names $south
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
-# Keep the order of an earlier layout along the south edge, where one is named
+# Keep an earlier order along the south edge, where one is named
 # The placer orders a group without -order by wire length, which moves with
-# the floorplan, and the group does not fit on one layer as -order would need.
-# So the places that it chose are dealt out again in the earlier order.
+# the floorplan and the netlist, and the group does not fit on one layer as
+# -order would need. The released pin table (PIN_ORDER_TABLE), which chip
+# integration holds the top to, gives each pin's place and layer, and the
+# pins are put back there. An earlier layout of another outline
+# (PIN_ORDER_DEF) gives only the order, and the places that the placer chose
+# are dealt out again in it.
+set earlier {}
 if {[info exists ::env(PIN_ORDER_DEF)] && $::env(PIN_ORDER_DEF) ne ""} {
-  set file [open $::env(PIN_ORDER_DEF)]
+  set order_source $::env(PIN_ORDER_DEF)
+  set file [open $order_source]
   set text [read $file]
   close $file
-  set earlier {}
   foreach entry [split [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]] ";"] {
     if {[regexp {^\s*(?:PINS \d+\s*)?-\s+(\S+)\s+\+ NET} $entry -> name] &&
         [regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $entry -> x y]} {
       dict set earlier [string map {\\ ""} $name] $x
     }
   }
+} elseif {[info exists ::env(PIN_ORDER_TABLE)] && $::env(PIN_ORDER_TABLE) ne ""} {
+  set order_source $::env(PIN_ORDER_TABLE)
+  set file [open $order_source]
+  set lines [split [read $file] \n]
+  close $file
 
+  # Read the rows of the south edge's table, from its heading to the next
+  set section ""
+  set released {}
+  foreach line $lines {
+    if {[regexp {^([A-Z][a-z]+( [a-z]+)*) edge$} $line -> heading]} {
+      set section $heading
+    } elseif {$section eq "South" && [regexp {^\d+\s+(\S+)\s+(M\d+)\s+([0-9.]+)$} $line -> name layer x]} {
+      dict set released $name [list $layer [expr {round($x * [$block getDbUnitsPerMicron])}]]
+    }
+  }
+  if {[llength $south_pins] != [dict size $released]} {
+    error "pins: $order_source gives [dict size $released] south edge pins, the top has [llength $south_pins]"
+  }
+
+  # Take each layer's pin shape from the placer's pins
+  foreach name $south_pins {
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    set shape([[$box getTechLayer] getName]) [list [expr {[$box xMax] - [$box xMin]}] [$box yMin] [$box yMax]]
+  }
+
+  # Put each pin back at its released place and layer
+  set tech [[ord::get_db] getTech]
+  foreach name $south_pins {
+    if {![dict exists $released $name]} {
+      error "pins: $order_source has no pin $name"
+    }
+    lassign [dict get $released $name] layer centre
+    if {![info exists shape($layer)]} {
+      error "pins: no pin of the south edge is on $layer"
+    }
+    lassign $shape($layer) width y1 y2
+    set bterm [$block findBTerm $name]
+    set status [[lindex [$bterm getBPins] 0] getPlacementStatus]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set x1 [expr {$centre - $width / 2}]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 [expr {$x1 + $width}] $y2
+    $bpin setPlacementStatus $status
+  }
+  puts "pins: [llength $south_pins] south edge pins put back at their places in $order_source"
+}
+if {[dict size $earlier] > 0} {
   # Collect the pins in the earlier order and the places in order along x
   set names {}
   set places {}
   foreach name $south_pins {
     if {![dict exists $earlier $name]} {
-      error "pins: $::env(PIN_ORDER_DEF) has no pin $name"
+      error "pins: $order_source has no pin $name"
     }
     lappend names [list $name [dict get $earlier $name]]
     set bpins [[$block findBTerm $name] getBPins]
@@ -163,5 +217,5 @@ if {[info exists ::env(PIN_ORDER_DEF)] && $::env(PIN_ORDER_DEF) ne ""} {
     odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
     $bpin setPlacementStatus $status
   }
-  puts "pins: [llength $names] south edge pins dealt out in the order of $::env(PIN_ORDER_DEF)"
+  puts "pins: [llength $names] south edge pins dealt out in the order of $order_source"
 }

@@ -16,5 +16,6 @@ export NUM_CORES = 8
 # Floorplan
 # The L is rebuilt around the smaller banks by the top's own floorplan, with
 # the same channels, and the pins are placed by the top's own script on the
-# same edges, each edge in the order of the base revision's A1.
-export PIN_ORDER_DEF = build/a1/base/results/6_final.def
+# same edges, each edge in the order of the base revision's A1. The south
+# edge keeps the places of B0's released pin table.
+export PIN_ORDER_TABLE = doc/pins/cuyo_rou_b0.rst
