@@ -101,10 +101,14 @@ the new cells, each checked against a second pin. Two functions follow the
 new logic: ``INGRESS_EN`` exists only inverted, so an ``INVx2`` gives it true
 for the stop's ``NAND2x1``, and bit 1 of the read data takes the offset-0
 decode through a ``NOR2x1`` and an ``INVx2`` on one OR input. A1 uses 19
-gates and one flop in both revisions, reroutes 40 nets and changes no cell.
+gates and one flop in both revisions, reroutes 39 nets and changes no cell.
 The change of releases 1.2 to 1.4 stays in ``eco/a1/release_1_4`` and runs at
-commit 015e30b. The router's slack through the joined points, after the
-change:
+commit 015e30b. The first build took bit 2's last gate from the centre group, nearest the
+read data registers, which lie halfway down the centre channel, and its
+first from the corner group by the decode. On a later build the 130 um
+detour between them read -67.3 ps in the router's timing, so the last gate
+now stands beside the first. The router's slack through the joined points,
+on the builds of commit b391d1f:
 
 .. list-table::
    :header-rows: 1
@@ -113,18 +117,29 @@ change:
    * - point, setup at SS
      - base revision
      - ECO revision
-   * - ingress enable into ``raster_ready``
-     - +543.1 ps
-     - +530.6 ps
-   * - CTRL write enable
-     - +360.2 ps
-     - +352.1 ps
+   * - read data bit 0
+     - +129.5 ps
+     - +125.3 ps
+   * - read data bit 1
+     - +252.6 ps
+     - +254.9 ps
    * - read data bit 2 (``CTRL[2]``)
-     - +47.1 ps
-     - +53.2 ps
+     - +53.3 ps
+     - +50.8 ps
 
-Read data bit 2's last gate came from the centre group, about 130 um from
-the corner group, because the read data registers lie nearer the centre.
+Pin order
+---------
+
+The placer orders the south edge's register bus and scan group by wire
+length, and the mended netlist changed that order: four pins of the base
+top moved (``scan_out[12]`` with ``s_axi_rresp[0]``, ``scan_en`` and
+``test_mode`` with ``s_axi_araddr[1]``), and ``make check-pin-orders``
+failed on the base, ECO and B0 tables. Dealing the placer's places out again
+in the released order kept the order but not the places, since the placer
+had chosen other slots. The pin script now reads the released pin table of
+the base top and of B0 and puts each south edge pin back at its place and
+layer, and all six tables pass. The ECO revision and the grade take their
+pins from the base top, as before.
 
 Not shown
 ---------
