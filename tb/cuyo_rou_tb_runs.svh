@@ -1033,8 +1033,9 @@
 
   // The register bus sees rst_n through two flops, so an access offered at
   // the first or second s_axi_aclk edge at which rst_n is low is taken at the
-  // next edge. The clk side carries it out once the reset has ended, so a
-  // read returns the value from after the reset and a write takes effect.
+  // next edge, and one offered later is taken only after the reset. The clk
+  // side carries it out once the reset has ended, so a read returns the value
+  // from after the reset and a write takes effect.
   task automatic access_at_core_reset_edge(int offer_edge, real fall_phase, bit read);
     logic [31:0] data;
     logic [1:0] response;
@@ -1070,7 +1071,11 @@
     join
 
     // check the edge of the take and the answer
-    if (taken_reset_edge == 0) begin
+    if (offer_edge + 1 > CORE_RESET_TAKE_ACLK) begin
+      if (taken_reset_edge != 0) begin
+        fail($sformatf("%s taken at edge %0d, expected after the reset", what, taken_reset_edge));
+      end
+    end else if (taken_reset_edge == 0) begin
       fail($sformatf("%s taken after the reset, expected at edge %0d", what, offer_edge + 1));
     end else if (taken_reset_edge != offer_edge + 1) begin
       fail($sformatf("%s taken at edge %0d, expected at edge %0d", what, taken_reset_edge, offer_edge + 1));
@@ -1209,13 +1214,15 @@
     end
     report_progress("core resets across register accesses done");
 
-    // offer accesses at the first two edges of a core reset, at four points of its fall
+    // offer accesses at the first two edges of a core reset and at the fourth,
+    // at four points of its fall
     for (int phase = 0; phase < 4; phase++) begin
       real fall_phase;
       fall_phase = 0.15 + 0.25 * phase;
       access_at_core_reset_edge(1, fall_phase, 0);
       access_at_core_reset_edge(2, fall_phase, 0);
       access_at_core_reset_edge(1 + phase % 2, fall_phase, 1);
+      access_at_core_reset_edge(4, fall_phase, phase % 2);
       report_progress($sformatf("accesses at the first edges of a core reset falling %0.2f of a cycle after an edge",
                                 fall_phase));
     end
