@@ -11,6 +11,113 @@ To rebuild a release, you check out its commit in a fresh clone, link
 times below are those of each release's sign-off run on 15 cores, with the
 sign-off runs at 8 threads.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with three faults at the top's ports mended in
+every configuration that carries the top's RTL (run record top-mends-1):
+
+* The register bus side takes ``rst_n`` through a two-flop synchronizer, so
+  a core reset asserted at one of its decision edges can no longer split its
+  handshake registers and hang the port.
+* The hash key waits for a stamp in the dispatch register too, so two stamps
+  at one location keep their order across a key change.
+* ``s_axi_bvalid`` and ``s_axi_rvalid`` are gated with ``s_axi_aresetn``, so
+  both are low at every edge at which the bus reset is sampled low.
+
+The partitions are unchanged. Every top is laid out again: A0 and the ECO
+revision, A1 in metal on each (eco/a1/release_1_4 keeps release 1.4's change,
+which runs at commit 015e30b), the 1 GHz grade and B0. The south edge's pins
+keep their released places (``doc/pins``). Its code is commit b391d1f; commit
+5aaaaf8 adds a testbench check, and the commits after change only documents
+and run records.
+
+It is signed off. Run signoff-12, one ``make signoff SIGNOFF_RECORD=1`` on a
+clean clone of commit b391d1f with an empty build folder, gave SIGNOFF PASS
+for all twelve configurations, and every check of the project passed (75 of 75
+items, 169 minutes; run record signoff-12). The partitions' figures in
+``runs/signoff.csv`` came back equal to signoff-11's.
+
+The verdict lines of run signoff-12::
+
+   SIGNOFF PASS epoch_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS slot_tracker: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cuyo_rou: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cuyo_rou_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS cuyo_rou_a1: 31 passed; not applicable: antenna, faults, record
+   SIGNOFF PASS cuyo_rou_eco_a1: 31 passed; not applicable: antenna, faults, record
+   SIGNOFF PASS epoch_bank_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS slot_tracker_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cuyo_rou_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS epoch_bank_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS slot_tracker_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cuyo_rou_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The lock check was not applicable in the first four runs, because the clone
+had no lock beside it until a link to it was made during the run; ``signoff
+run --only lock`` on the same clone then passed for those four. The
+mutant check on the top let ``u_reset.u_bus_core_sync.stage1`` stuck at 1
+survive (28 of 30 caught), and commit 5aaaaf8 adds the check that catches it
+(run record signoff-12).
+
+To rebuild it, check out commit b391d1f or later in a fresh clone, link
+``build`` to an empty folder with about 40 GB free and run ``make
+signoff``; it took 169 minutes on 15 cores.
+
+The tops of release 1.4 and release 1.5, at SS for setup and FF for hold
+(ps), with power at TT on the testbench's workload:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - top
+     - setup, release 1.4 / 1.5
+     - hold, release 1.4 / 1.5
+     - power, release 1.4 / 1.5
+   * - ``cuyo_rou`` (A0)
+     - +148.5 / +135.3
+     - +7.2 / +12.5
+     - 107.45 / 107.45 mW
+   * - ``cuyo_rou_eco`` (A0)
+     - +122.0 / +90.1
+     - +7.2 / +12.5
+     - 107.49 / 107.49 mW
+   * - ``cuyo_rou_a1``
+     - +148.9 / +71.9
+     - +7.2 / +12.7
+     - 107.45 / 107.45 mW
+   * - ``cuyo_rou_eco_a1``
+     - +121.4 / +67.9
+     - +7.2 / +12.7
+     - 107.49 / 107.49 mW
+   * - ``cuyo_rou_1ghz``
+     - +137.4 / +129.3
+     - +9.1 / +10.7
+     - 118.73 / 118.72 mW
+   * - ``cuyo_rou_b0``
+     - +94.5 / +67.4
+     - +6.4 / +12.4
+     - 84.16 / 84.18 mW
+   * - flat, A0 and A1
+     - +51.2 / +51.2
+     - +10.9 and +7.2 / +10.9 and +10.9 (func and shift)
+     - leakage at SS 3.328 / 3.326 mW
+   * - flat, grade
+     - +59.8 / +59.8
+     - +12.2 and +9.1 / +11.6 and +10.7
+     - leakage at SS 3.584 / 3.577 mW
+   * - flat, B0
+     - +67.9 / +67.4
+     - +10.3 and +6.4 / +10.3 and +12.0
+     - leakage at SS 3.387 / 3.386 mW
+
+A1's setup fell from +148.9 to +71.9 ps because its worst path now runs
+through bit 2's two spare gates of the read data (eco/a1/README.rst). The
+worst hold of every top is higher than in release 1.4.
+Every figure is the sign-off command's, setup at SS and hold at FF in ps,
+power at TT on the testbench's workload.
+
 Release 1.4
 -----------
 

@@ -81,7 +81,8 @@ Budgets
 
 Budgets count from the mean clock arrival at the port registers, as in the
 base. The outside shares below are of the 1142.857 ps ``clk`` period. Slack
-is the router's, at SS on the extracted ECO layout.
+is the router's, at SS on the extracted ECO layout of run signoff-6, before
+the top's mends of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +139,8 @@ Limits
      - 0 new flops
    * - at most 2% of cells added or moved
      - only the 42 nets of the moved ports are repaired
-     - 85 added, 21 moved and 10 resized, 106 cells new, moved or resized,
-       1.67% of the base's 6,349 cells (run signoff-6)
+     - 82 added, 21 moved and 10 resized, 103 cells added or moved, 1.65%
+       of the base's 6,257 cells (the ECO's log in run signoff-12)
    * - latency bounds
      - no stage is added
      - stamp to ticket 8 cycles, retire to release 10, in the testbench's
@@ -151,8 +152,8 @@ for their new wires. No base cell was removed.
 Results
 -------
 
-The figures come from the whole sign-off runs of run signoff-6 (a clean
-checkout of commit 90709bd).
+The figures come from the whole sign-off runs of run signoff-12 (a clean
+clone of commit b391d1f, release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -162,43 +163,42 @@ checkout of commit 90709bd).
      - base
      - ECO
    * - setup slack, mode ``func``, SS
-     - +148.5 ps (raster and ticket at 40%)
-     - +122.0 ps (at 50%)
+     - +135.3 ps (raster and ticket at 40%)
+     - +90.1 ps (at 50%)
    * - hold or removal slack, worst mode and corner
-     - +7.2 ps
-     - +7.2 ps
+     - +12.5 ps
+     - +12.5 ps
    * - flat timing over every level, setup at SS and hold at FF
-     - +51.2 ps and +7.2 ps
-     - +51.2 ps and +7.2 ps
+     - +51.2 ps and +10.9 ps
+     - +51.2 ps and +10.9 ps
    * - power on the testbench's workload, TT
-     - 107.4 mW
-     - 107.5 mW
+     - 107.45 mW
+     - 107.49 mW
    * - static drop, VDD and VSS
      - 0.611% and 0.416%
      - 0.611% and 0.416%
    * - placed cells
-     - 6,349
-     - 6,434
+     - 6,257
+     - 6,339
    * - DRC and LVS of the merged GDS
      - pass
      - pass
 
-The base's worst setup path runs from ``u_bank2`` into the hub, away from
-the moved ports, and is the ECO's worst register-to-register path too
-(+148.9 ps). The ECO's least setup figure is the moved output
-``release_slot[3]`` under its budget. The least hold figure of both is a
-removal check of ``s_axi_aresetn`` in mode shift (run record signoff-6). The frozen check finds no change to the clock
+The base's worst setup path runs from ``u_bank0`` to ``scan_out[1]`` under
+its budget. The ECO's least setup figure is the moved output
+``release_slot[2]`` under its budget. The least hold figure of both is a
+removal check of ``s_axi_aresetn`` in mode shift. The frozen check finds no change to the clock
 tree, the logic, the ports or the outline. ``make check-eco-budgets`` finds
 every raster and ticket port at 50% of ``clk`` in every mode and corner of
 the ECO's sign-off run. The equivalence proof of the ECO netlist against the
-base netlist (``make equiv-eco``, on the layouts of run signoff-6) is
+base netlist (``make equiv-eco``, on the layouts of run signoff-12) is
 strict, register by register, with the five partitions compared at their
 pins, and finds no difference.
 
 Open items
 ----------
 
-The ECO revision has SIGNOFF PASS, 31 passed, in run signoff-6. What stays
+The ECO revision has SIGNOFF PASS, 29 passed, in run signoff-12. What stays
 open is its budgets' check:
 
 Note that the 50% entries for ``raster_*`` and ``ticket_*`` in

@@ -123,3 +123,21 @@ b0-1,slot_tracker_b0,route,22.1,0.0,,,0,6460,31583,ff63d83
 b0-1,cuyo_rou_b0,route,81.9,0.0,,,0,42813,6601,ff63d83
 ci-14,all,ci,,,,,,,,da56581
 ci-15,all,ci,,,,,,,,55041b2
+top-mends-1,cuyo_rou,final,36.5,0.0,12.0,,0,46621,,b391d1f
+top-mends-1,cuyo_rou_1ghz,final,127.9,0.0,11.0,,0,46647,,b391d1f
+top-mends-1,cuyo_rou_b0,final,60.4,0.0,12.9,,0,42810,,b391d1f
+signoff-12,epoch_bank,signoff,68.0,0.0,8.1,0,0,,,b391d1f
+signoff-12,slot_tracker,signoff,37.7,0.0,10.4,0,0,,,b391d1f
+signoff-12,cuyo_rou,signoff,135.3,0.0,12.5,0,0,,,b391d1f
+signoff-12,cuyo_rou_eco,signoff,90.1,0.0,12.5,0,0,,,b391d1f
+signoff-12,cuyo_rou_a1,signoff,71.9,0.0,12.7,0,0,,,b391d1f
+signoff-12,cuyo_rou_eco_a1,signoff,67.9,0.0,12.7,0,0,,,b391d1f
+signoff-12,epoch_bank_1ghz,signoff,37.2,0.0,12.5,0,0,,,b391d1f
+signoff-12,slot_tracker_1ghz,signoff,29.7,0.0,8.4,0,0,,,b391d1f
+signoff-12,cuyo_rou_1ghz,signoff,129.3,0.0,10.7,0,0,,,b391d1f
+signoff-12,epoch_bank_b0,signoff,63.9,0.0,10.3,0,0,,,b391d1f
+signoff-12,slot_tracker_b0,signoff,27.1,0.0,10.3,0,0,,,b391d1f
+signoff-12,cuyo_rou_b0,signoff,67.4,0.0,12.4,0,0,,,b391d1f
+signoff-12,cuyo_rou,flat,51.2,0.0,10.9,,,,112386,b391d1f
+signoff-12,cuyo_rou_1ghz,flat,59.8,0.0,10.7,,,,112296,b391d1f
+signoff-12,cuyo_rou_b0,flat,67.4,0.0,10.3,,,,88021,b391d1f
