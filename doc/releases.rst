@@ -58,7 +58,8 @@ had no lock beside it until a link to it was made during the run; ``signoff
 run --only lock`` on the same clone then passed for those four. The
 mutant check on the top let ``u_reset.u_bus_core_sync.stage1`` stuck at 1
 survive (28 of 30 caught), and commit 5aaaaf8 adds the check that catches it
-(run record signoff-12).
+(run record signoff-12). CI run ci-16 on commit 5aaaaf8 passed its 31 steps
+in 353 s, and its mutant check caught that mutant (29 of 30 at the top).
 
 To rebuild it, check out commit b391d1f or later in a fresh clone, link
 ``build`` to an empty folder with about 40 GB free and run ``make

@@ -141,3 +141,4 @@ signoff-12,cuyo_rou_b0,signoff,67.4,0.0,12.4,0,0,,,b391d1f
 signoff-12,cuyo_rou,flat,51.2,0.0,10.9,,,,112386,b391d1f
 signoff-12,cuyo_rou_1ghz,flat,59.8,0.0,10.7,,,,112296,b391d1f
 signoff-12,cuyo_rou_b0,flat,67.4,0.0,10.3,,,,88021,b391d1f
+ci-16,all,ci,,,,,,,,5aaaaf8

@@ -74,4 +74,8 @@ and on the RTL the bench passes for A0, A1, the grade and B0 (``signoff run
 CI
 --
 
-@CI@
+CI (``.ci/run`` on a clean clone of commit 5aaaaf8 with an empty HOME,
+run ci-16) passed its 31 steps in 353 s, after this run. Its mutant check
+on the top, with the added check, caught 29 of 30 and 19 of 20 in control
+logic; ``u_reset.u_bus_core_sync.stage1`` stuck at 1 is caught by the run
+``core_reset``.
