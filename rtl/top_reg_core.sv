@@ -53,12 +53,14 @@ module top_reg_core import rou_pkg::*; (
     .q   (request_sync)
   );
 
-  // Run the access once per request. After a core reset the acknowledge is
+  // Run the access once per request, and never during a core reset. The bus
+  // side can still take an acknowledge given before the reset, so the read
+  // data must hold what that access read. After the reset the acknowledge is
   // low again, so a request still held is carried out anew.
   logic access;
   logic write;
 
-  assign access = request_sync && !acknowledge;
+  assign access = request_sync && !acknowledge && rst_n;
   assign write = access && access_write;
 
   always_ff @(posedge clk) begin
