@@ -53,14 +53,12 @@ module top_reg_core import rou_pkg::*; (
     .q   (request_sync)
   );
 
-  // Run the access once per request, and never during a core reset. The bus
-  // side can still take an acknowledge given before the reset, so the read
-  // data must hold what that access read. After the reset the acknowledge is
+  // Run the access once per request. After a core reset the acknowledge is
   // low again, so a request still held is carried out anew.
   logic access;
   logic write;
 
-  assign access = request_sync && !acknowledge && rst_n;
+  assign access = request_sync && !acknowledge;
   assign write = access && access_write;
 
   always_ff @(posedge clk) begin
@@ -192,8 +190,11 @@ module top_reg_core import rou_pkg::*; (
     endcase
   end
 
+  // Load the read data only out of reset, as every other register that an
+  // access loads. The bus side can still take an acknowledge given just
+  // before a core reset, so the read data must hold what that access read.
   always_ff @(posedge clk) begin
-    if (access && !access_write) begin
+    if (rst_n && access && !access_write) begin
       read_data <= read_value;
     end
   end
