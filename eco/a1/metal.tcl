@@ -102,40 +102,42 @@ proc expect_same_net {what args} {
 # Each is named by a pin of the start netlist and checked against a second
 # pin where the start netlist has one, so that a rebuilt A0 with other
 # logic stops the change here rather than in the proofs.
-expect_same_net "the ingress enable into the raster ready" _07577_/D _07541_/A1 _07542_/A1
-expect_same_net "the CTRL write enable" _07540_/Y _07542_/A2 _07544_/B2
-expect_same_net "the inverted CTRL write enable" _07539_/Y _07540_/A _07541_/A2 _07544_/A2
-expect_same_net "the core reset of the raster ready" _07577_/A _06350_/A
-expect_same_net "the word decode of registers 0 to 3" _06653_/B _06338_/A _06530_/B
-expect_same_net "the word 1 term of CTRL" _06639_/A _07539_/C
-expect_same_net "the decode of offset 0" _06653_/Y _06765_/C
-expect_same_net "the value term of read data bit 0" _06655_/Y _06656_/A
-expect_same_net "the value term of read data bit 1" _06668_/Y _06669_/B
-expect_same_net "the value of read data bit 2" _06674_/Y _06675_/A1
-set signal(ingress_enable_n) [start_net _07577_/D]
-set signal(error_seen) [start_net _06824_/Y]
-set signal(write_enable) [start_net _07540_/Y]
-set signal(write_enable_n) [start_net _07539_/Y]
+expect_same_net "the ingress enable into the raster ready" load_slew1470/A _07573_/A1 _07574_/A1
+expect_same_net "the CTRL write enable" _07571_/Y _07574_/A2 _07576_/B2
+expect_same_net "the inverted CTRL write enable" _07572_/Y _07573_/A2 _07576_/A2
+expect_same_net "the core reset of the raster ready" _07613_/B _07576_/C
+expect_same_net "the word decode of registers 0 to 3" _06396_/Y _06751_/B
+expect_same_net "the word 1 term of CTRL" _06700_/Y _07571_/B
+expect_same_net "the decode of offset 0" _06751_/Y _06757_/A
+expect_same_net "the inverted decode of offset 0" _06752_/Y _06864_/A
+expect_same_net "the value of read data bit 0" _06757_/Y load_slew1769/A
+expect_same_net "the value term of read data bit 1" _06765_/Y _06766_/B
+expect_same_net "the value term of read data bit 2" _06768_/Y _06772_/A1
+set signal(ingress_enable_n) [start_net load_slew1470/A]
+set signal(error_seen) [start_net _06913_/Y]
+set signal(write_enable) [start_net _07571_/Y]
+set signal(write_enable_n) [start_net _07572_/Y]
 set signal(data_n) [start_net u_reg_bus.access_data\[2\]\$_DFFE_PP_/QN]
-set signal(reset) [start_net _07577_/A]
-set signal(words_0_3) [start_net _06653_/B]
-set signal(word_1_of_4) [start_net _06639_/Y]
-set signal(word_0) [start_net _06653_/Y]
-set signal(read_0_n) [start_net _06655_/Y]
-set signal(read_1_term) [start_net _06668_/Y]
-set signal(read_2) [start_net _06675_/A1]
+set signal(reset) [start_net _07613_/B]
+set signal(words_0_3) [start_net _06751_/B]
+set signal(word_1_of_4) [start_net _07571_/B]
+set signal(word_0_n) [start_net _06752_/Y]
+set signal(read_0) [start_net load_slew1769/A]
+set signal(word_0) [start_net _06757_/A]
+set signal(read_1_term) [start_net _06765_/Y]
+set signal(read_2) [start_net _06772_/A1]
 foreach {name pin} {error_seen_n u_reg_core.error_seen$_SDFFE_PP0P_/QN} {
-  if {[[start_net _06824_/A] getName] ne [[start_net $pin] getName]} {
-    error "a1: _06824_ does not invert $pin"
+  if {[[start_net _06913_/A] getName] ne [[start_net $pin] getName]} {
+    error "a1: _06913_ does not invert $pin"
   }
 }
 
 # Loads that the change takes over
 # Each moves from its A0 net to the output of the last gate of its function.
-set load(ingress) [start_iterm _07577_/D]
-set load(read_0) [start_iterm _06659_/A1]
-set load(read_1) [start_iterm _06669_/B]
-set load(read_2) [start_iterm _06675_/A1]
+set load(ingress) [start_iterm load_slew1470/A]
+set load(read_0) [start_iterm load_slew1769/A]
+set load(read_1) [start_iterm _06766_/B]
+set load(read_2) [start_iterm _06772_/A1]
 
 # Functions of the change, as {name cell inputs output place}
 # Inputs and outputs name a signal of A0, the spare flop's QN (stop_n), the
@@ -150,7 +152,8 @@ set load(read_2) [start_iterm _06675_/A1]
 # read data registers lie halfway down the centre channel, between the
 # spare groups, so bit 2's last gate stands beside its first, by the decode.
 set functions {
-  id_bit_0        NOR2  {read_0_n word_0}                load:read_0    reads
+  id_bit_0_n      NAND2 {read_0 word_0_n}                id_bit_0_n     reads
+  id_bit_0        INV   {id_bit_0_n}                     load:read_0    reads
   id_bit_1_n      NOR2  {read_1_term word_0}             id_bit_1_n     reads
   id_bit_1        INV   {id_bit_1_n}                     load:read_1    reads
   ctrl_word_n     NAND2 {words_0_3 word_1_of_4}          ctrl_word_n    reads

@@ -4,11 +4,11 @@
 proc report_points {stage} {
   set out [open $::env(REPORTS_DIR)/a1_points_$stage.txt w]
   foreach {point arguments} {
-    "ingress enable into raster_ready" {-through _07577_/D}
+    "ingress enable into raster_ready" {-through _07613_/D}
     "raster_ready" {-to u_hub.raster_ready$_SDFF_PP0_/D}
-    "core reset into raster_ready" {-through _07577_/A}
+    "core reset into raster_ready" {-through _07613_/B}
     "CTRL[2] write data" {-from u_reg_bus.access_data[2]$_DFFE_PP_/CLK}
-    "CTRL write enable" {-through _07540_/Y}
+    "CTRL write enable" {-through _07571_/Y}
     "ERROR_LAST[31]" {-from u_reg_core.error_seen$_SDFFE_PP0P_/CLK}
     "read data bit 0" {-to u_reg_core.read_data[0]$_DFFE_PP_/D}
     "read data bit 1" {-to u_reg_core.read_data[1]$_DFFE_PP_/D}
