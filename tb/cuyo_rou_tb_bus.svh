@@ -17,6 +17,15 @@
   logic [31:0] held_rdata;
   bit          bus_garbage;
 
+  // when the last read was answered, and whether rst_n was low then
+  realtime     read_answer_time;
+  bit          read_answer_in_reset;
+  realtime     core_fall_time;
+
+  always @(negedge rst_n) begin
+    core_fall_time = $realtime;
+  end
+
   // Writes before the first reset may land after it, so they go only where
   // they can't change what the runs expect.
   logic [11:0] garbage_address [8] = '{12'h000, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024, 12'h3F0};
@@ -171,6 +180,8 @@
     end
     if (r_taken) begin
       read_pending = 0;
+      read_answer_time = $realtime;
+      read_answer_in_reset = !rst_n;
     end
     if (aw_taken) begin
       write_pending = 1;

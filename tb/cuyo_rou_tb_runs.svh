@@ -984,8 +984,24 @@
   // ---------------------------------------------------------------------
   // core reset
 
-  // An access across a core reset is answered, with the value from before the
-  // reset or from after it. A write made before it is cleared by it.
+  // A read answered before rst_n rises was carried out before the reset, so
+  // it returns the value from then. One answered later may have been carried
+  // out after the reset and return the reset value instead.
+  function automatic void check_read_across_reset(logic [31:0] data, logic [31:0] old_value,
+                                                  logic [31:0] reset_value, string what);
+    if (read_answer_in_reset || read_answer_time < core_fall_time) begin
+      if (data !== old_value) begin
+        fail($sformatf("%s answered %s with %08h, expected %08h", what,
+                       either(read_answer_in_reset, "while rst_n was low", "before the reset"), data, old_value));
+      end
+    end else if (data !== old_value && data !== reset_value) begin
+      fail($sformatf("%s answered after the reset with %08h, expected %08h or %08h", what, data, old_value,
+                     reset_value));
+    end
+  endfunction
+
+  // An access across a core reset is answered. A write made before the
+  // reset is cleared by it.
   task automatic core_reset_during_access(int half_cycles, bit read);
     logic [31:0] data;
     logic [1:0] response;
@@ -1015,9 +1031,9 @@
       fail($sformatf("%s across a core reset %0d half cycles in: done %b, response %0d",
                      either(read, "read", "write"), half_cycles, done, response));
     end
-    if (read && done && data !== 32'hFF && data !== 32'hC8) begin
-      fail($sformatf("read of HOLD_LIMIT across a core reset gave %08h, expected %08h or %08h",
-                     data, 32'hC8, 32'hFF));
+    if (read && done) begin
+      check_read_across_reset(data, 32'hC8, 32'hFF,
+                              $sformatf("read of HOLD_LIMIT across a core reset %0d half cycles in", half_cycles));
     end
     wait_core_ready();
     read_register(REG_HOLD_LIMIT, data);
