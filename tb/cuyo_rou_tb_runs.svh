@@ -1047,6 +1047,38 @@
     expect_hold_limit = data;
   endtask
 
+  // rst_n falls in the middle of the given quarter of an s_axi_aclk cycle,
+  // counted from a read's address handshake. The register bus side takes
+  // the reset two edges late, so it can still answer from an acknowledge
+  // given before the reset, and the read data must be from before it too.
+  task automatic read_across_core_reset(int quarter, inout int answered_in_reset);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    logic [31:0] value;
+    string what;
+    what = $sformatf("read of HOLD_LIMIT with rst_n falling in quarter %0d after its address", quarter);
+    value = 32'(8'h80 + quarter);
+    write_register(REG_HOLD_LIMIT, value);
+    fork
+      bus_read(REG_HOLD_LIMIT, 0, data, response, done);
+      begin
+        @(posedge read_pending);
+        core_reset(0, 0, 0, (real'(quarter) + 0.5) / 4.0);
+      end
+    join
+    if (!done || response !== OKAY) begin
+      fail($sformatf("%s: done %b, response %0d", what, done, response));
+    end else begin
+      check_read_across_reset(data, value, 32'hFF, what);
+      if (read_answer_in_reset) begin
+        answered_in_reset++;
+      end
+    end
+    wait_core_ready();
+    note_progress();
+  endtask
+
   // The register bus sees rst_n through two flops, so an access offered at
   // the first or second s_axi_aclk edge at which rst_n is low is taken at the
   // next edge, and one offered later is taken only after the reset. The clk
@@ -1151,6 +1183,7 @@
   task automatic run_core_reset();
     int first;
     int remembered;
+    int answered;
     power_up(0);
     shade_min = 0;
     shade_max = 20;
@@ -1229,6 +1262,13 @@
       drain();
     end
     report_progress("core resets across register accesses done");
+
+    // a read with rst_n falling in each quarter cycle of the eight after its address
+    answered = 0;
+    for (int quarter = 0; quarter < 32; quarter++) begin
+      read_across_core_reset(quarter, answered);
+    end
+    report_progress($sformatf("reads across a core reset done, %0d of 32 answered while rst_n was low", answered));
 
     // offer accesses at the first two edges of a core reset and at the fourth,
     // at four points of its fall
