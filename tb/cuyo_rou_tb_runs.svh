@@ -984,8 +984,24 @@
   // ---------------------------------------------------------------------
   // core reset
 
-  // An access across a core reset is answered, with the value from before the
-  // reset or from after it. A write made before it is cleared by it.
+  // A read answered before rst_n rises was carried out before the reset, so
+  // it returns the value from then. One answered later may have been carried
+  // out after the reset and return the reset value instead.
+  function automatic void check_read_across_reset(logic [31:0] data, logic [31:0] old_value,
+                                                  logic [31:0] reset_value, string what);
+    if (read_answer_in_reset || read_answer_time < core_fall_time) begin
+      if (data !== old_value) begin
+        fail($sformatf("%s answered %s with %08h, expected %08h", what,
+                       either(read_answer_in_reset, "while rst_n was low", "before the reset"), data, old_value));
+      end
+    end else if (data !== old_value && data !== reset_value) begin
+      fail($sformatf("%s answered after the reset with %08h, expected %08h or %08h", what, data, old_value,
+                     reset_value));
+    end
+  endfunction
+
+  // An access across a core reset is answered. A write made before the
+  // reset is cleared by it.
   task automatic core_reset_during_access(int half_cycles, bit read);
     logic [31:0] data;
     logic [1:0] response;
@@ -1015,9 +1031,9 @@
       fail($sformatf("%s across a core reset %0d half cycles in: done %b, response %0d",
                      either(read, "read", "write"), half_cycles, done, response));
     end
-    if (read && done && data !== 32'hFF && data !== 32'hC8) begin
-      fail($sformatf("read of HOLD_LIMIT across a core reset gave %08h, expected %08h or %08h",
-                     data, 32'hC8, 32'hFF));
+    if (read && done) begin
+      check_read_across_reset(data, 32'hC8, 32'hFF,
+                              $sformatf("read of HOLD_LIMIT across a core reset %0d half cycles in", half_cycles));
     end
     wait_core_ready();
     read_register(REG_HOLD_LIMIT, data);
@@ -1029,6 +1045,38 @@
       fail($sformatf("HOLD_LIMIT %08h after a core reset", data));
     end
     expect_hold_limit = data;
+  endtask
+
+  // rst_n falls in the middle of the given quarter of an s_axi_aclk cycle,
+  // counted from a read's address handshake. The register bus side takes
+  // the reset two edges late, so it can still answer from an acknowledge
+  // given before the reset, and the read data must be from before it too.
+  task automatic read_across_core_reset(int quarter, inout int answered_in_reset);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    logic [31:0] value;
+    string what;
+    what = $sformatf("read of HOLD_LIMIT with rst_n falling in quarter %0d after its address", quarter);
+    value = 32'(8'h80 + quarter);
+    write_register(REG_HOLD_LIMIT, value);
+    fork
+      bus_read(REG_HOLD_LIMIT, 0, data, response, done);
+      begin
+        @(posedge read_pending);
+        core_reset(0, 0, 0, (real'(quarter) + 0.5) / 4.0);
+      end
+    join
+    if (!done || response !== OKAY) begin
+      fail($sformatf("%s: done %b, response %0d", what, done, response));
+    end else begin
+      check_read_across_reset(data, value, 32'hFF, what);
+      if (read_answer_in_reset) begin
+        answered_in_reset++;
+      end
+    end
+    wait_core_ready();
+    note_progress();
   endtask
 
   // The register bus sees rst_n through two flops, so an access offered at
@@ -1135,6 +1183,7 @@
   task automatic run_core_reset();
     int first;
     int remembered;
+    int answered;
     power_up(0);
     shade_min = 0;
     shade_max = 20;
@@ -1213,6 +1262,13 @@
       drain();
     end
     report_progress("core resets across register accesses done");
+
+    // a read with rst_n falling in each quarter cycle of the eight after its address
+    answered = 0;
+    for (int quarter = 0; quarter < 32; quarter++) begin
+      read_across_core_reset(quarter, answered);
+    end
+    report_progress($sformatf("reads across a core reset done, %0d of 32 answered while rst_n was low", answered));
 
     // offer accesses at the first two edges of a core reset and at the fourth,
     // at four points of its fall
