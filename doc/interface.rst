@@ -504,8 +504,9 @@ from then on until the reset ends.
 A register access in flight when ``rst_n`` asserts is answered normally, but
 not before the reset ends if the ``clk`` side had not yet carried it out. An
 access that the ``clk`` side carried out before the reset returns the value
-from before the reset, and a write made then is cleared by the reset. One
-that it carries out after the reset returns the value from after the reset,
+from before the reset, and a write made then is cleared by the reset. A read
+answered while ``rst_n`` is still low is always one of these. One that it
+carries out after the reset returns the value from after the reset,
 and a write then takes effect. Which of the two happens is free, so a read of
 ``HOLD_LIMIT`` in flight across a core reset returns either the old value or
 0xFF.

@@ -105,7 +105,9 @@ itself, since its registers clear only at the next edge. The register bus
 side also reads the core reset as data in its handshake sequence, whose
 registers that reset does not clear, so it takes ``rst_n`` through a
 two-flop ``rou_sync`` that synchronizes the assertion as well as the
-release. The minimum low times in Cuyo-ROU interface, Resets cover the
+release. It can then still take, two edges into a core reset, an
+acknowledge given just before it, so the ``clk`` side loads no read data
+while the core reset is asserted. The minimum low times in Cuyo-ROU interface, Resets cover the
 two synchronizer stages, the top's reset register, one clock edge for the
 partitions' synchronous resets and the four-phase handshake of the register
 crossing, with margin. While ``test_mode`` is high the synchronizers pass
