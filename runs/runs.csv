@@ -142,3 +142,11 @@ signoff-12,cuyo_rou,flat,51.2,0.0,10.9,,,,112386,b391d1f
 signoff-12,cuyo_rou_1ghz,flat,59.8,0.0,10.7,,,,112296,b391d1f
 signoff-12,cuyo_rou_b0,flat,67.4,0.0,10.3,,,,88021,b391d1f
 ci-16,all,ci,,,,,,,,5aaaaf8
+top-mends-2,cuyo_rou_a1,final,-17.2,-17.2,10.4,,0,,,uncommitted
+top-mends-2,cuyo_rou,final,135.8,0.0,13.3,,0,46625,,64ac93f
+top-mends-2,cuyo_rou_eco,final,103.9,0.0,13.3,,0,,,64ac93f
+top-mends-2,cuyo_rou_a1,final,-10.5,-10.5,13.1,,0,,,uncommitted
+top-mends-2,cuyo_rou_a1,final,91.7,0.0,13.2,,0,,,c63dd7c
+top-mends-2,cuyo_rou_eco_a1,final,91.8,0.0,13.2,,0,,,c63dd7c
+top-mends-2,cuyo_rou_1ghz,final,110.6,0.0,10.4,,0,46640,,64ac93f
+top-mends-2,cuyo_rou_b0,final,69.9,0.0,11.9,,0,42811,,64ac93f
