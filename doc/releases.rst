@@ -11,6 +11,72 @@ To rebuild a release, you check out its commit in a fresh clone, link
 times below are those of each release's sign-off run on 15 cores, with the
 sign-off runs at 8 threads.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with the read data of a register read kept
+through a core reset, in every configuration that carries the top's RTL (run
+record top-mends-2). The register bus side acts on a core reset two edges
+late, so it can still answer a read whose acknowledge came just before the
+reset. The ``clk`` side now loads its read data register only while the core
+reset is deasserted, so such a read returns the value that it read, never one
+loaded during the reset.
+
+The partitions are unchanged. Every top is laid out again: A0 and the ECO
+revision, A1 in metal on each (``eco/a1/release_1_5`` keeps release 1.5's
+change, which runs at commit b391d1f), the 1 GHz grade and B0. Its code is
+commit 47caa46, and the commits after it change only documents, run records
+and the sign-off open items.
+
+It is signed off. Run signoff-13, one ``make signoff SIGNOFF_RECORD=1`` on a
+clean clone of commit 47caa46 with an empty build folder, gave SIGNOFF PASS
+for all twelve configurations, and every check of the project passed (75 of 75
+items, 119 minutes; run record signoff-13). The partitions' figures in
+``runs/signoff.csv`` came back equal to signoff-12's.
+
+The verdict lines of run signoff-13::
+
+   SIGNOFF PASS epoch_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS slot_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cuyo_rou: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cuyo_rou_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS cuyo_rou_a1: 31 passed; not applicable: antenna, faults, record
+   SIGNOFF PASS cuyo_rou_eco_a1: 31 passed; not applicable: antenna, faults, record
+   SIGNOFF PASS epoch_bank_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS slot_tracker_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cuyo_rou_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS epoch_bank_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS slot_tracker_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cuyo_rou_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The tops, setup at SS and hold at FF, release 1.5 to 1.6 (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - top
+     - release 1.5
+     - release 1.6
+   * - A0, base
+     - +135.3 / +12.5
+     - +150.0 / +11.7
+   * - A0, ECO
+     - +90.1 / +12.5
+     - +124.6 / +11.8
+   * - A1, base
+     - +71.9 / +12.7
+     - +149.6 / +11.8
+   * - A1, ECO
+     - +67.9 / +12.7
+     - +124.7 / +11.9
+   * - 1 GHz grade
+     - +129.3 / +10.7
+     - +139.5 / +9.6
+   * - B0
+     - +67.4 / +12.4
+     - +76.2 / +10.7
+
 Release 1.5
 -----------
 

@@ -150,3 +150,18 @@ top-mends-2,cuyo_rou_a1,final,91.7,0.0,13.2,,0,,,c63dd7c
 top-mends-2,cuyo_rou_eco_a1,final,91.8,0.0,13.2,,0,,,c63dd7c
 top-mends-2,cuyo_rou_1ghz,final,110.6,0.0,10.4,,0,46640,,64ac93f
 top-mends-2,cuyo_rou_b0,final,69.9,0.0,11.9,,0,42811,,64ac93f
+signoff-13,epoch_bank,signoff,68.0,0.0,8.1,0,0,,,47caa46
+signoff-13,slot_tracker,signoff,37.7,0.0,10.4,0,0,,,47caa46
+signoff-13,cuyo_rou,signoff,150.0,0.0,11.7,0,0,,,47caa46
+signoff-13,cuyo_rou_eco,signoff,124.6,0.0,11.8,0,0,,,47caa46
+signoff-13,cuyo_rou_a1,signoff,149.6,0.0,11.8,0,0,,,47caa46
+signoff-13,cuyo_rou_eco_a1,signoff,124.7,0.0,11.9,0,0,,,47caa46
+signoff-13,epoch_bank_1ghz,signoff,37.2,0.0,12.5,0,0,,,47caa46
+signoff-13,slot_tracker_1ghz,signoff,29.7,0.0,8.4,0,0,,,47caa46
+signoff-13,cuyo_rou_1ghz,signoff,139.5,0.0,9.6,0,0,,,47caa46
+signoff-13,epoch_bank_b0,signoff,63.9,0.0,10.3,0,0,,,47caa46
+signoff-13,slot_tracker_b0,signoff,27.1,0.0,10.3,0,0,,,47caa46
+signoff-13,cuyo_rou_b0,signoff,76.2,0.0,10.7,0,0,,,47caa46
+signoff-13,cuyo_rou,flat,51.2,0.0,10.9,,,,112365,47caa46
+signoff-13,cuyo_rou_1ghz,flat,59.8,0.0,9.6,,,,112274,47caa46
+signoff-13,cuyo_rou_b0,flat,68.0,0.0,10.3,,,,88079,47caa46

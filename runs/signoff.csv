@@ -4,109 +4,109 @@ cuyo_rou,bench_release_latency_max,10
 cuyo_rou,bench_stamps_in_per_kcycle,1000
 cuyo_rou,bench_stamps_retired_per_kcycle,1000
 cuyo_rou,bench_ticket_latency_max,8
-cuyo_rou,cell_area_um2,866.242
+cuyo_rou,cell_area_um2,870.12
 cuyo_rou,core_area_um2,71484.5
 cuyo_rou,die_area_um2,72649.9
 cuyo_rou,excepted_endpoints,738
 cuyo_rou,exceptions,9
-cuyo_rou,hold_slack_ns,0.012486
+cuyo_rou,hold_slack_ns,0.011733
 cuyo_rou,max_delays_ns,12.5143
 cuyo_rou,period_ns,1.14286
-cuyo_rou,power_mw,107.448
-cuyo_rou,setup_slack_ns,0.135339
-cuyo_rou,synth_cells,4220
+cuyo_rou,power_mw,107.427
+cuyo_rou,setup_slack_ns,0.150034
+cuyo_rou,synth_cells,4235
 cuyo_rou,timed_endpoints,5308
-cuyo_rou,wire_length_um,70054
+cuyo_rou,wire_length_um,69390.2
 cuyo_rou_1ghz,bench_cycles,3158
 cuyo_rou_1ghz,bench_release_latency_max,10
 cuyo_rou_1ghz,bench_stamps_in_per_kcycle,1000
 cuyo_rou_1ghz,bench_stamps_retired_per_kcycle,1000
 cuyo_rou_1ghz,bench_ticket_latency_max,8
-cuyo_rou_1ghz,cell_area_um2,891.932
+cuyo_rou_1ghz,cell_area_um2,885.006
 cuyo_rou_1ghz,core_area_um2,71484.5
 cuyo_rou_1ghz,die_area_um2,72649.9
 cuyo_rou_1ghz,excepted_endpoints,742
 cuyo_rou_1ghz,exceptions,9
-cuyo_rou_1ghz,hold_slack_ns,0.010749
+cuyo_rou_1ghz,hold_slack_ns,0.009616
 cuyo_rou_1ghz,max_delays_ns,12.3714
 cuyo_rou_1ghz,period_ns,1
-cuyo_rou_1ghz,power_mw,118.716
-cuyo_rou_1ghz,setup_slack_ns,0.129339
-cuyo_rou_1ghz,synth_cells,4270
+cuyo_rou_1ghz,power_mw,118.715
+cuyo_rou_1ghz,setup_slack_ns,0.139527
+cuyo_rou_1ghz,synth_cells,4275
 cuyo_rou_1ghz,timed_endpoints,5312
-cuyo_rou_1ghz,wire_length_um,70049
+cuyo_rou_1ghz,wire_length_um,70770.2
 cuyo_rou_a1,bench_cycles,3163
 cuyo_rou_a1,bench_release_latency_max,10
 cuyo_rou_a1,bench_stamps_in_per_kcycle,1000
 cuyo_rou_a1,bench_stamps_retired_per_kcycle,1000
 cuyo_rou_a1,bench_ticket_latency_max,8
-cuyo_rou_a1,cell_area_um2,866.242
+cuyo_rou_a1,cell_area_um2,870.12
 cuyo_rou_a1,core_area_um2,71484.5
 cuyo_rou_a1,die_area_um2,72649.9
 cuyo_rou_a1,excepted_endpoints,742
 cuyo_rou_a1,exceptions,9
-cuyo_rou_a1,hold_slack_ns,0.012692
+cuyo_rou_a1,hold_slack_ns,0.011832
 cuyo_rou_a1,max_delays_ns,12.5143
 cuyo_rou_a1,period_ns,1.14286
-cuyo_rou_a1,power_mw,107.449
-cuyo_rou_a1,setup_slack_ns,0.071914
-cuyo_rou_a1,synth_cells,4425
+cuyo_rou_a1,power_mw,107.428
+cuyo_rou_a1,setup_slack_ns,0.149553
+cuyo_rou_a1,synth_cells,4225
 cuyo_rou_a1,timed_endpoints,5310
-cuyo_rou_a1,wire_length_um,71002.4
+cuyo_rou_a1,wire_length_um,70694.7
 cuyo_rou_b0,bench_cycles,3163
 cuyo_rou_b0,bench_release_latency_max,10
 cuyo_rou_b0,bench_stamps_in_per_kcycle,1000
 cuyo_rou_b0,bench_stamps_retired_per_kcycle,1000
 cuyo_rou_b0,bench_ticket_latency_max,8
-cuyo_rou_b0,cell_area_um2,889.613
+cuyo_rou_b0,cell_area_um2,890.925
 cuyo_rou_b0,core_area_um2,65806.4
 cuyo_rou_b0,die_area_um2,66923.4
 cuyo_rou_b0,excepted_endpoints,742
 cuyo_rou_b0,exceptions,9
-cuyo_rou_b0,hold_slack_ns,0.01244
+cuyo_rou_b0,hold_slack_ns,0.010664
 cuyo_rou_b0,max_delays_ns,12.5143
 cuyo_rou_b0,period_ns,1.14286
-cuyo_rou_b0,power_mw,84.1771
-cuyo_rou_b0,setup_slack_ns,0.067448
-cuyo_rou_b0,synth_cells,4260
+cuyo_rou_b0,power_mw,84.1899
+cuyo_rou_b0,setup_slack_ns,0.076188
+cuyo_rou_b0,synth_cells,4406
 cuyo_rou_b0,timed_endpoints,5312
-cuyo_rou_b0,wire_length_um,70204.5
+cuyo_rou_b0,wire_length_um,70371.8
 cuyo_rou_eco,bench_cycles,3163
 cuyo_rou_eco,bench_release_latency_max,10
 cuyo_rou_eco,bench_stamps_in_per_kcycle,1000
 cuyo_rou_eco,bench_stamps_retired_per_kcycle,1000
 cuyo_rou_eco,bench_ticket_latency_max,8
-cuyo_rou_eco,cell_area_um2,873.94
+cuyo_rou_eco,cell_area_um2,880.384
 cuyo_rou_eco,core_area_um2,71484.5
 cuyo_rou_eco,die_area_um2,72649.9
 cuyo_rou_eco,excepted_endpoints,738
 cuyo_rou_eco,exceptions,9
-cuyo_rou_eco,hold_slack_ns,0.012514
+cuyo_rou_eco,hold_slack_ns,0.011841
 cuyo_rou_eco,max_delays_ns,12.5143
 cuyo_rou_eco,period_ns,1.14286
-cuyo_rou_eco,power_mw,107.491
-cuyo_rou_eco,setup_slack_ns,0.090142
-cuyo_rou_eco,synth_cells,4220
+cuyo_rou_eco,power_mw,107.47
+cuyo_rou_eco,setup_slack_ns,0.12457
+cuyo_rou_eco,synth_cells,4235
 cuyo_rou_eco,timed_endpoints,5308
-cuyo_rou_eco,wire_length_um,75257.1
+cuyo_rou_eco,wire_length_um,74517.6
 cuyo_rou_eco_a1,bench_cycles,3163
 cuyo_rou_eco_a1,bench_release_latency_max,10
 cuyo_rou_eco_a1,bench_stamps_in_per_kcycle,1000
 cuyo_rou_eco_a1,bench_stamps_retired_per_kcycle,1000
 cuyo_rou_eco_a1,bench_ticket_latency_max,8
-cuyo_rou_eco_a1,cell_area_um2,873.94
+cuyo_rou_eco_a1,cell_area_um2,880.384
 cuyo_rou_eco_a1,core_area_um2,71484.5
 cuyo_rou_eco_a1,die_area_um2,72649.9
 cuyo_rou_eco_a1,excepted_endpoints,742
 cuyo_rou_eco_a1,exceptions,9
-cuyo_rou_eco_a1,hold_slack_ns,0.012691
+cuyo_rou_eco_a1,hold_slack_ns,0.011878
 cuyo_rou_eco_a1,max_delays_ns,12.5143
 cuyo_rou_eco_a1,period_ns,1.14286
-cuyo_rou_eco_a1,power_mw,107.492
-cuyo_rou_eco_a1,setup_slack_ns,0.067914
-cuyo_rou_eco_a1,synth_cells,4425
+cuyo_rou_eco_a1,power_mw,107.472
+cuyo_rou_eco_a1,setup_slack_ns,0.124672
+cuyo_rou_eco_a1,synth_cells,4225
 cuyo_rou_eco_a1,timed_endpoints,5310
-cuyo_rou_eco_a1,wire_length_um,76204.1
+cuyo_rou_eco_a1,wire_length_um,75823.3
 epoch_bank,bench_cycles,3163
 epoch_bank,bench_release_latency_max,10
 epoch_bank,bench_stamps_in_per_kcycle,1000
