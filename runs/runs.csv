@@ -165,3 +165,4 @@ signoff-13,cuyo_rou_b0,signoff,76.2,0.0,10.7,0,0,,,47caa46
 signoff-13,cuyo_rou,flat,51.2,0.0,10.9,,,,112365,47caa46
 signoff-13,cuyo_rou_1ghz,flat,59.8,0.0,9.6,,,,112274,47caa46
 signoff-13,cuyo_rou_b0,flat,68.0,0.0,10.3,,,,88079,47caa46
+ci-17,all,ci,,,,,,,,8dcd70d

@@ -57,6 +57,7 @@ The ``eco_budgets`` item stays a tool item: a copy of the ECO's overlay at
 CI
 --
 
-CI (``.ci/run`` on a clean clone of the head with an empty HOME) ran after
-this run, not beside it; its result is given in the README, Building and
-testing.
+CI (``.ci/run`` on a clean clone of commit 8dcd70d with an empty HOME, run
+ci-17) ran after this run, not beside it, and passed its 31 steps in 408 s.
+Its mutant check on the top caught 29 of 30 and 19 of 20 in control logic,
+with the same two survivors.
